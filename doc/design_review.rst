@@ -1,0 +1,217 @@
+Menhaden-DSU design review
+==========================
+
+The architecture plan was reviewed before design work began. Three independent
+reads, each given only the requirements and the plan, worked concrete cases
+through it: one in ordinary operation, one at limits, errors and mode changes,
+and one against the budgets. Each fault below was shown with its failing case,
+and the plan was fixed before the specification was written from it. A second
+read of the fixed plan worked further cases and found six more faults, which
+were fixed the same way.
+
+None of the covering runs has been made yet, so each is marked planned. Testbench
+runs are named by their ``test=`` argument. The pipeline model and the link model
+are the Murphi models of the partition pipeline and the L2 link. Physical runs
+are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Blocks issued at cycles 0 and 4. The first writes the mask/plane RAM and
+       raw bank at P6 in cycle 5, and the second reads them at P2 in the same
+       cycle. With writes four stages after reads, issue every two cycles always
+       collides and the rate falls to one block in three or four cycles.
+     - high
+     - Tag RAM written at P6, the other SRAMs at P7, each five stages after its
+       read. Issue only on even cycles, also after a stall.
+     - ``test=partition_peak`` on one raw tile, figure
+       ``bench_partition_blocks_per_cycle`` at least 0.5, with an assertion that
+       no SRAM sees a read and a write in one cycle. Pipeline model. Planned.
+   * - 2
+     - A (T, q0), B (T, q1) and C (T, q0) at cycles 0, 2 and 4 with a saturating
+       increment. C reads before A has written and can only bypass from B, so
+       it writes 6 where 7 is right.
+     - high
+     - P3 takes the tile state of the youngest older block of the same tile in
+       P7 in place of the SRAM words. The P5 to P4 bypass and the P6 chain stay.
+     - ``test=directed``, alternating quadrants of one tile. Pipeline model.
+       Planned.
+   * - 3
+     - A makes tile T non-planar at P4 and spills it. B, two cycles behind,
+       tests against the old plane and passes a hidden sample. C writes a tile
+       that now belongs to the depth cache, and its write is lost.
+     - high
+     - Every younger block of T in P1 to P4 becomes a forward with no local
+       write, sent after the spill.
+     - ``test=directed``, two overlapping depth-writing triangles on one tile.
+       Link model. Planned.
+   * - 4
+     - Input 0 sends the four quadrant blocks of one tile in four cycles. With no
+       flow control per partition the second block overwrites the first in P0,
+       and every block sent during a miss is lost.
+     - high
+     - Four-entry input queue per partition with credits to the distributor.
+       Input 0 is older when both inputs reach one partition on one edge.
+     - ``test=workload`` in raster order, figure ``bench_samples_per_cycle`` at
+       least 32. ``test=random`` with misses. Planned.
+   * - 5
+     - ``res0_ready`` low for 16 cycles leaves the sixth result nowhere to go.
+       X on input 0 and Y on input 1 both hit tile T, and Y leaves on port 1
+       while X still waits on port 0.
+     - high
+     - A block issues only with a free result-queue entry. The collector holds a
+       result while an older result of the same tile waits on the other port.
+     - ``test=random`` with random ``resN_ready`` on both ports and same-tile
+       blocks on both inputs, per-tile order checked. Planned.
+   * - 6
+     - The rotating raw-slot victim belongs to tile V while a block of V is in
+       P2 to P6, so two tags name one slot. A raw fill arrives with no free slot
+       while evict credits are zero, and a fill cannot be refused.
+     - high
+     - One raw slot is kept free, and the partition evicts ahead before it
+       issues again or requests a fill. Victims whose index is in flight are
+       skipped, and conflict misses compare the index. Case 2 of the second
+       review tightens the reservation.
+     - ``test=directed``, raw slots exhausted with L2 credits withheld. Link
+       model. Planned.
+   * - 7
+     - ``rst_n`` alone. Credits reset to full while L2 still holds beats, so
+       they count twice. A fill arrives at logic in reset. An AHB read of a core
+       register never completes while the core is in reset.
+     - high
+     - Credits leave reset at zero and L2 grants them after ``l2_link_active``
+       rises. Fills carry partition and tile, and unmatched fills are dropped.
+       Core-side AHB accesses end with ERROR during a core reset.
+       ``smpN_ready`` rises with the partitions.
+     - ``test=resets``, each reset alone in mid-traffic and an access in the
+       first cycle after it ends. Four-state Icarus run. Planned.
+   * - 8
+     - A BIST start during traffic corrupts fills and blocks in flight. A
+       draw-state slot written as three words is seen half old and half new.
+     - medium
+     - BIST start is taken only when the core is idle, otherwise refused and
+       reported, and a core reset follows a run. A slot is staged on ``hclk``
+       and committed whole with one handshake.
+     - ``test=mbist``, start during traffic refused. ``test=slots``, commits
+       during traffic within the free order of the interface document. Planned.
+   * - 9
+     - With a 256-bit evict bus per partition, about 2,750 wires pass each side
+       of the spine centre, which needs about 86 um at 32 tracks per um, not
+       60 um.
+     - medium
+     - One evict bus per half of the spine, chained through the partitions. The
+       specification counts about 2,150 wires and sets the spine at 70 um,
+       growing toward 90 um if global route overflows.
+     - Global route congestion of the top at first placement, with the layout
+       picture. Planned.
+   * - 10
+     - Interleaved bumps halve each rail's bumps and double the current per
+       bump. Scaled from the kit's recorded case, the top's drop is 1.8% to
+       3.4% against its share of 1.6%.
+     - medium
+     - Each rail on its own 50 um grid, VSS offset by 25 um, each bump fed over
+       its pad. The share at peak is 2.0% for the top and 0.4% for a partition.
+     - ``signoff`` ir at both levels, with functional and shift activity, and
+       the sum held to 2.4%. Planned.
+   * - 11
+     - Only the partition-facing spine registers were balanced to the
+       partition's insertion delay. At the fast corner about 1,234 bits then
+       need about 150 ps of hold buffering each.
+     - medium
+     - The partition clock pins are tapped early by the partition's insertion
+       delay, so every register sees one latency.
+     - Flat timing across the hierarchy at FF, with the hold buffer count.
+       Planned.
+   * - 12
+     - A 180 x 90 um partition holds 8,815 um2 over 16,200 um2, which is 54.4%
+       with no margin and 56% with 1 um margins.
+     - low
+     - Core 181 x 90.5 um, die 183 x 92.5 um, macro halo within the 3.25 um
+       left by the 84 um macros. The outline is reset from the first placed
+       area.
+     - CI floorplan check (utilization) and the placement report. Planned.
+
+The same reads found these sound: the sample and result field widths, the
+aggregate capacity of 64 samples per cycle against 32, the tag RAM slots, the
+raw bank sizing, the latency stage count, the macro areas and fit, the pin
+counts against the edges, the port budgets at SS with the fakeram's derated
+clock to output, the 104 chains, and the kit's scan, lockup and clock-gate
+cells.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Block X of tile T is accepted on input 0 behind a block for a partition
+       with no credit. Block Y of T is accepted a cycle later on input 1, whose
+       buffer is free, and reaches T's partition first, so Y updates T before X.
+     - high
+     - Each skid buffer entry carries an acceptance stamp. A block waits while an
+       older block for the same partition waits in the other input's buffer.
+     - ``test=directed``, credit withheld at one partition with same-tile blocks
+       on both inputs. ``test=random``. Planned.
+   * - 2
+     - One free raw slot and three blocks in flight, each of which may turn its
+       tile raw at P6. The second of them finds no slot.
+     - high
+     - A block issues only when the free slots, less one for each block in P1 to
+       P6, number at least two.
+     - ``test=directed``, consecutive blocks that turn different tiles raw while
+       the free slots run out. Pipeline model. Planned.
+   * - 3
+     - A raw tile kept only its slot and quadrant summaries, so a two-value tile
+       that turned raw had to write all four quadrants, two words per bank,
+       while P7 writes one word per bank.
+     - high
+     - A raw tile keeps A, B and the mask, with a class for each quadrant, so only
+       the quadrant that changed is written to the raw bank.
+     - ``test=directed``, a two-value tile turned raw by one quadrant and then
+       read in all four. ``test=partition_peak``. Planned.
+   * - 4
+     - The tag RAM keeps its valid bits through a core reset and powers up
+       random, so a block after reset can hit a tile that was never filled.
+     - high
+     - After every core reset each partition writes all 256 tag words invalid.
+       ``smpN_ready`` and ``l2_link_active`` stay low until every partition has
+       finished.
+     - ``test=resets``, with SRAM models that power up random. Four-state Icarus
+       run. Planned.
+   * - 5
+     - Dirty tile T is evicted by a conflict miss and its eviction waits for
+       evict credits. A later miss on T sends its request on the request
+       channel, and L2 answers it with the old T.
+     - high
+     - A partition's request waits until its earlier evict-channel messages have
+       left the pins. L2 and the depth cache apply messages in pin-arrival
+       order.
+     - ``test=directed``, evict credits withheld between the eviction and the
+       new request of one tile. Link model. Planned.
+   * - 6
+     - ``tap_trst_n`` passed through a synchronizer on ``tck``. With ``tck``
+       stopped the reset had no effect, and the TAP and scan configuration kept
+       their state.
+     - medium
+     - The TAP state, instruction register, BIST request and scan configuration
+       are flops with an asynchronous reset from ``tap_trst_n``, kept out of the
+       scan chains.
+     - ``test=resets``, ``tap_trst_n`` with ``tck`` stopped, then an ``IDCODE``
+       read. Planned.
