@@ -514,8 +514,8 @@ sends a partition's fill request only after the last beat of every earlier
 evict-channel message of that partition has left the pins, so a request can never
 overtake the eviction, spill or forward of the same tile.
 
-A core reset drops ``l2_link_active`` in the cycle after ``rst_n`` is seen low
-(two ``clk`` edges after the pin). L2 then drops a message that it has only
+A core reset drops ``l2_link_active`` on the third ``clk`` edge after ``rst_n``
+falls at the pin. L2 then drops a message that it has only
 partly received and every request not yet answered, stops sending fills and
 returns no credits until ``l2_link_active`` rises again. The tile state held in
 the unit is lost, dirty tiles included.

@@ -1,0 +1,313 @@
+// Result collector: partition result buffers, port arbiters and the two result ports.
+module dsu_top_collector (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire [7:0]   res_valid,
+  input  wire [519:0] res_data,     // 65 bits per partition
+  output reg  [7:0]   res_credit,
+
+  output wire         res0_valid,
+  input  wire         res0_ready,
+  output wire [63:0]  res0_data,
+  output wire         res1_valid,
+  input  wire         res1_ready,
+  output wire [63:0]  res1_data,
+
+  output wire [1:0]   taken,
+  output reg          empty
+);
+
+  // Results are kept without their reserved bits: [54:0] as at the port, [55] the port number.
+  localparam RESULT = 56;
+
+  integer p;
+  genvar g;
+  genvar i;
+
+  // Lowest request above the last grant, else the lowest request.
+  function [7:0] round_robin;
+    input [7:0] request;
+    input [2:0] last;
+    integer     k;
+    reg         found_above;
+    reg         found;
+    reg   [7:0] above_grant;
+    reg   [7:0] any_grant;
+    begin
+      found_above = 1'b0;
+      found = 1'b0;
+      for (k = 0; k < 8; k = k + 1) begin
+        above_grant[k] = request[k] & (k > last) & ~found_above;
+        found_above = found_above | (request[k] & (k > last));
+        any_grant[k] = request[k] & ~found;
+        found = found | request[k];
+      end
+      round_robin = found_above ? above_grant : any_grant;
+    end
+  endfunction
+
+  function [2:0] encode;
+    input [7:0] onehot;
+    integer     k;
+    begin
+      encode = 3'd0;
+      for (k = 0; k < 8; k = k + 1) begin
+        if (onehot[k]) begin
+          encode = encode | k[2:0];
+        end
+      end
+    end
+  endfunction
+
+  // SPINE REGISTERS
+  reg  [7:0]          arrive_valid;
+  wire [8*RESULT-1:0] arrive_data;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : gen_arrive
+      dsu_top_gated_register #(.WIDTH(RESULT)) u_arrive (
+        .clk         (clk),
+        .enable      (res_valid[g]),
+        .test_enable (scan_en),
+        .d           ({res_data[g*65+64], res_data[g*65 +: 55]}),
+        .q           (arrive_data[g*RESULT +: RESULT])
+      );
+    end
+  endgenerate
+
+  // PARTITION BUFFERS
+  reg  [15:0]           write_pointer;
+  reg  [15:0]           read_pointer;
+  reg  [23:0]           occupancy;
+  wire [32*RESULT-1:0]  buffer_data;
+  wire [8*RESULT-1:0]   head;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : gen_buffer
+      for (i = 0; i < 4; i = i + 1) begin : gen_entry
+        dsu_top_gated_register #(.WIDTH(RESULT)) u_entry (
+          .clk         (clk),
+          .enable      (arrive_valid[g] & (write_pointer[g*2 +: 2] == i)),
+          .test_enable (scan_en),
+          .d           (arrive_data[g*RESULT +: RESULT]),
+          .q           (buffer_data[(g*4+i)*RESULT +: RESULT])
+        );
+      end
+
+      assign head[g*RESULT +: RESULT] = read_pointer[g*2+1] ?
+                                        (read_pointer[g*2] ? buffer_data[(g*4+3)*RESULT +: RESULT] : buffer_data[(g*4+2)*RESULT +: RESULT]) :
+                                        (read_pointer[g*2] ? buffer_data[(g*4+1)*RESULT +: RESULT] : buffer_data[(g*4)*RESULT +: RESULT]);
+    end
+  endgenerate
+
+  // HEAD TILES
+  // Tile and port of each buffer head are kept in registers, so the tile compares start at a flop.
+  // A partition is not chosen in the cycle after it was popped, while its head register reloads;
+  // a partition delivers at most one result every two cycles, so no rate is lost.
+  reg  [167:0] head_info;       // {port, tile} per partition
+  reg  [167:0] head_info_next;
+  reg  [7:0]   popped;
+  reg  [20:0]  arrive_info;
+
+  always @* begin
+    for (p = 0; p < 8; p = p + 1) begin
+      arrive_info = {arrive_data[p*RESULT + 55], arrive_data[p*RESULT+32 +: 20]};
+      if (occupancy[p*3 +: 3] == 3'd0) begin
+        head_info_next[p*21 +: 21] = arrive_info;
+      end else if (popped[p]) begin
+        head_info_next[p*21 +: 21] = {head[p*RESULT + 55], head[p*RESULT+32 +: 20]};
+      end else begin
+        head_info_next[p*21 +: 21] = head_info[p*21 +: 21];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    head_info <= head_info_next;
+  end
+
+  // PORT SELECTION
+  // Each port picks one head a cycle into its candidate register, which then feeds the port's skid
+  // buffer. A head waits while the other port's candidate or skid buffer holds an older result of
+  // its tile; results of one tile come from one partition buffer, so anything already there is older.
+  wire        port0_can_push;
+  wire        port1_can_push;
+  wire        port0_out_valid;
+  wire        port1_out_valid;
+  wire        port0_skid_valid;
+  wire        port1_skid_valid;
+  wire [19:0] port0_out_tile;
+  wire [19:0] port1_out_tile;
+  wire [19:0] port0_skid_tile;
+  wire [19:0] port1_skid_tile;
+  reg         candidate0_valid;
+  reg         candidate1_valid;
+  wire [54:0] candidate0_data;
+  wire [54:0] candidate1_data;
+  wire        push0;
+  wire        push1;
+  wire        select0;
+  wire        select1;
+  reg  [7:0]  request0;
+  reg  [7:0]  request1;
+  reg  [19:0] head_tile;
+  reg         head_valid;
+  reg         head_port;
+
+  assign push0 = candidate0_valid & port0_can_push;
+  assign push1 = candidate1_valid & port1_can_push;
+  assign select0 = ~candidate0_valid | port0_can_push;
+  assign select1 = ~candidate1_valid | port1_can_push;
+
+  // The compares run a cycle ahead on the next head tile. A port can gain a result in that cycle only
+  // from a partition picked then, and that partition sits out the next cycle, so the stale bits are safe.
+  reg  [7:0]  held_by_port0;
+  reg  [7:0]  held_by_port1;
+  reg  [7:0]  held0_next;
+  reg  [7:0]  held1_next;
+
+  always @* begin
+    for (p = 0; p < 8; p = p + 1) begin
+      head_tile = head_info_next[p*21 +: 20];
+      held0_next[p] = (candidate0_valid & (candidate0_data[51:32] == head_tile))
+                    | (port0_out_valid & (port0_out_tile == head_tile))
+                    | (port0_skid_valid & (port0_skid_tile == head_tile));
+      held1_next[p] = (candidate1_valid & (candidate1_data[51:32] == head_tile))
+                    | (port1_out_valid & (port1_out_tile == head_tile))
+                    | (port1_skid_valid & (port1_skid_tile == head_tile));
+      head_valid = (occupancy[p*3 +: 3] != 3'd0) & ~popped[p];
+      head_port = head_info[p*21 + 20];
+      request0[p] = head_valid & ~head_port & ~held_by_port1[p] & select0;
+      request1[p] = head_valid & head_port & ~held_by_port0[p] & select1;
+    end
+  end
+
+  // ARBITERS
+  reg  [2:0]  last0;
+  reg  [2:0]  last1;
+  wire [7:0]  grant0;
+  wire [7:0]  grant1;
+  wire [2:0]  grant0_index;
+  wire [2:0]  grant1_index;
+  wire [7:0]  pop;
+  reg  [54:0] chosen0;
+  reg  [54:0] chosen1;
+
+  assign grant0 = round_robin(request0, last0);
+  assign grant1 = round_robin(request1, last1);
+  assign grant0_index = encode(grant0);
+  assign grant1_index = encode(grant1);
+  assign pop = grant0 | grant1;
+
+  always @* begin
+    chosen0 = 55'd0;
+    chosen1 = 55'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+      chosen0 = chosen0 | ({55{grant0[p]}} & head[p*RESULT +: 55]);
+      chosen1 = chosen1 | ({55{grant1[p]}} & head[p*RESULT +: 55]);
+    end
+  end
+
+  dsu_top_gated_register #(.WIDTH(55)) u_candidate0 (
+    .clk         (clk),
+    .enable      (grant0 != 8'd0),
+    .test_enable (scan_en),
+    .d           (chosen0),
+    .q           (candidate0_data)
+  );
+
+  dsu_top_gated_register #(.WIDTH(55)) u_candidate1 (
+    .clk         (clk),
+    .enable      (grant1 != 8'd0),
+    .test_enable (scan_en),
+    .d           (chosen1),
+    .q           (candidate1_data)
+  );
+
+  // RESULT PORTS
+  dsu_top_result_port u_port0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (push0),
+    .push_data  (candidate0_data),
+    .can_push   (port0_can_push),
+    .res_valid  (res0_valid),
+    .res_ready  (res0_ready),
+    .res_data   (res0_data),
+    .out_valid  (port0_out_valid),
+    .out_tile   (port0_out_tile),
+    .skid_valid (port0_skid_valid),
+    .skid_tile  (port0_skid_tile),
+    .taken      (taken[0])
+  );
+
+  dsu_top_result_port u_port1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (push1),
+    .push_data  (candidate1_data),
+    .can_push   (port1_can_push),
+    .res_valid  (res1_valid),
+    .res_ready  (res1_ready),
+    .res_data   (res1_data),
+    .out_valid  (port1_out_valid),
+    .out_tile   (port1_out_tile),
+    .skid_valid (port1_skid_valid),
+    .skid_tile  (port1_skid_tile),
+    .taken      (taken[1])
+  );
+
+  // POINTERS AND CREDITS
+  reg [15:0] write_next;
+  reg [15:0] read_next;
+  reg [23:0] occupancy_next;
+
+  always @* begin
+    for (p = 0; p < 8; p = p + 1) begin
+      write_next[p*2 +: 2] = write_pointer[p*2 +: 2] + {1'b0, arrive_valid[p]};
+      read_next[p*2 +: 2] = pop[p] ? read_pointer[p*2 +: 2] + 2'd1 : read_pointer[p*2 +: 2];
+      occupancy_next[p*3 +: 3] = pop[p] ? occupancy[p*3 +: 3] + {2'd0, arrive_valid[p]} - 3'd1 : occupancy[p*3 +: 3] + {2'd0, arrive_valid[p]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= 8'd0;
+      write_pointer <= 16'd0;
+      read_pointer <= 16'd0;
+      occupancy <= 24'd0;
+      res_credit <= 8'd0;
+      candidate0_valid <= 1'b0;
+      candidate1_valid <= 1'b0;
+      popped <= 8'd0;
+      held_by_port0 <= 8'd0;
+      held_by_port1 <= 8'd0;
+      last0 <= 3'd7;
+      last1 <= 3'd7;
+      empty <= 1'b0;
+    end else begin
+      arrive_valid <= res_valid;
+      write_pointer <= write_next;
+      read_pointer <= read_next;
+      occupancy <= occupancy_next;
+      res_credit <= pop;
+      popped <= pop;
+      held_by_port0 <= held0_next;
+      held_by_port1 <= held1_next;
+      candidate0_valid <= (grant0 != 8'd0) | (candidate0_valid & ~push0);
+      candidate1_valid <= (grant1 != 8'd0) | (candidate1_valid & ~push1);
+      if (grant0 != 8'd0) begin
+        last0 <= grant0_index;
+      end
+      if (grant1 != 8'd0) begin
+        last1 <= grant1_index;
+      end
+      empty <= ~|arrive_valid & ~|occupancy & ~|res_credit & ~candidate0_valid & ~candidate1_valid & ~port0_out_valid & ~port0_skid_valid & ~port1_out_valid & ~port1_skid_valid;
+    end
+  end
+
+endmodule
