@@ -501,7 +501,9 @@ L2 link
      - one pulse returns one evict-beat credit
 
 Credits leave reset at zero. L2 grants them after it sees ``l2_link_active``
-high, at most 15 request credits and 31 evict-beat credits outstanding. The unit
+high, at least 1 and at most 15 request credits and at least 5 and at most 31
+evict-beat credits outstanding. With fewer than 5 evict-beat credits the spill of
+a raw tile could never start. The unit
 sends a request only with a request credit, and starts an evict-channel message
 only with credits for all its beats. The beats of one message are sent in order
 and no other message starts on the channel before its last beat. The unit always

@@ -109,13 +109,17 @@ tile. Then:
 
 - every class 0 gives constant A
 - every class 1 gives constant B (stored as A)
-- no class 3 gives two-value A, B, with the mask bits of the block's quadrant
-  rewritten
+- no class 3 gives two-value A, B
 - otherwise the tile is raw
 
+The mask is rewritten with every re-encode. A quadrant of class 0 gets clear
+bits and one of class 1 set bits, the block's own quadrant gets its bits from its
+new values, and quadrants of class 2 or 3 keep theirs. Rewriting only the block's
+own quadrant is not enough, because a tile that was two-value, turned constant
+and then two-value again would read stale bits in its other quadrants.
+
 A tile that turns raw takes a free raw slot. A raw tile that stops being raw
-frees its slot. A class-3 quadrant is written to the raw bank, and any other
-quadrant writes its bits of the mask.
+frees its slot. A class-3 quadrant of the block is written to the raw bank.
 
 Partition pipeline
 ------------------
@@ -161,7 +165,7 @@ A block is issued only when:
 
 - the queue holds it and the cycle is even
 - no miss, spill, flush, eviction or tag initialization is in progress
-- the result queue has an entry for it and for every block in P1 to P4
+- the result queue has an entry for it and for every block in P1 to P5
 - the forward queue has an entry for it and for every block in P1 to P6
 - free raw slots, less one for each block in P1 to P6, number at least two
 
@@ -177,12 +181,15 @@ A block may follow another of the same tile two cycles behind, so the words it
 reads miss the writes of up to two older blocks.
 
 - P3 takes the tile state (tag word, mask/plane word and the raw word of its
-  quadrant) of the youngest older block of the same tile that is in P7, or that
-  has left P7 on the previous cycle, in place of the SRAM words.
-- P4 takes the new values of its quadrant from the block in P5 when that block is
-  of the same tile and quadrant.
-- P6 re-encodes against the tile word that the block ahead of it produced in P6
-  when that block is of the same tile (the P6 chain).
+  quadrant) of the block of the same tile that is in P7, in place of the SRAM
+  words.
+- P4 takes the new values of its quadrant from the block that was in P5 on the
+  previous cycle (and is now in P6), when that block is of the same tile and
+  quadrant.
+- P6 re-encodes against the tag word and the mask/plane word that the block
+  ahead of it produced in P6, when that block is of the same tile (the P6 chain).
+  The tag word alone is not enough, since the mask of the other quadrants may
+  have changed.
 
 The P5 to P4 bypass and the P6 chain each close a loop within two cycles. They
 are the critical paths of the partition.
@@ -208,6 +215,11 @@ tile, sends the spill, and writes the tag word with ``owner`` set, freeing the
 raw slot. Forwards of that tile are sent after the spill. A block that hits a
 tile with ``owner`` set is a forward. It returns a result with ``forwarded`` set
 and queues its message at P6.
+
+A spill found at P4 in the same cycle as a conflict miss at P2 on the same index
+is handled first. The miss then finds its victim owned by the depth cache and
+writes nothing back. In the other order the tile would be evicted as an ordinary
+tile, the fill would replace it, and the spill would find its tile gone.
 
 Tag initialization
 ~~~~~~~~~~~~~~~~~~

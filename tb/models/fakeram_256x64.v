@@ -18,7 +18,7 @@ module fakeram_256x64 (
   initial begin
     stuck_one = {64{1'b0}};
     if ($value$plusargs("stuck_macro=%s", stuck_name)) begin
-      if (stuck_name == $sformatf("%m"))
+      if ($sformatf("%0s", stuck_name) == $sformatf("%m"))
         stuck_one[0] = 1'b1;
     end
     for (i = 0; i < 256; i = i + 1)
