@@ -848,11 +848,12 @@ kept out of the chains.
   document (section "Scan"). In the concatenated configuration, chain k runs
   through top chain k and then chains 0 to 11 of partition k, joined by the muxes
   beside that partition.
-- Every chain of a partition ends in a lockup latch inside the partition, and
-  every top chain ends in one, so every segment that leaves a partition or the
-  top is closed by a latch of its own clock. A lockup latch also closes each
-  segment of a top chain where the chain passes from ``hclk`` flops to ``clk``
-  flops.
+- Each partition scan output and each top chain's tail passes through a lockup
+  latch in the top, ahead of the configuration muxes, so every segment that
+  leaves a partition or a top chain is closed by a latch of its own clock. The
+  partition itself has one clock and needs no latch inside. Within a top chain a
+  lockup latch closes each segment where the chain passes from one clock domain
+  to another.
 - Chain lengths come from scan insertion, and the chain map of the hand-off
   records them.
 
@@ -880,9 +881,10 @@ document (section "TAP"). ``tap_tdo`` comes from a register on the falling edge
 of ``tck``.
 
 - The BIST request crosses to ``clk`` through a two-stage synchronizer.
-- ``MBIST_STATUS`` captures ``done``, ``busy`` and ``refused`` through two-stage
-  synchronizers on ``tck``. ``pass`` and the fail map change only during a run,
-  so they are captured directly and are stable once ``done`` is seen.
+- ``MBIST_STATUS`` captures all 36 status bits through two-stage synchronizers
+  on ``tck``. ``pass`` and the fail map change only during a run and are final
+  one cycle before ``done`` rises, so once ``done`` is seen on ``tck`` the other
+  bits are stable.
 - ``SCAN_CONFIG`` drives the scan configuration muxes directly. It is static
   while the chains shift.
 
