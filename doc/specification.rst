@@ -325,9 +325,14 @@ Top units
   block a cycle to each partition, the older first. A block waits while an older
   block for the same partition waits in the other input's buffer.
 - Result collector. A four-entry buffer for each partition, a round-robin
-  arbiter for each result port, and a two-entry skid buffer at each port. A
-  result waits while an older result of the same tile waits in the other port's
-  skid buffer.
+  arbiter and a candidate register for each result port, a one-entry wait
+  register beside each candidate, and a two-entry skid buffer at each port. A
+  result of a tile whose older result still waits on the other port moves to
+  the wait register, so results of other tiles pass it. It is presented once
+  that older result has been taken, so results of one tile alternating between
+  the ports still leave one every two cycles.
+- L2 link. One evict message is granted at a time across both halves of the
+  spine.
 - L2 link. A round-robin arbiter over the partitions' requests, the evict chain
   of each half with the grant between the halves, credit counters and the fill
   broadcast. A partition's request is held until its earlier evict messages have

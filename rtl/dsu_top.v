@@ -55,7 +55,6 @@ module dsu_top (
 
   // RESETS
   wire       reset_seen_n;
-  wire       reset_early_n;
   wire [7:0] partition_rst_n;
   wire [4:0] unit_rst_n;
 
@@ -63,7 +62,6 @@ module dsu_top (
     .clk             (clk),
     .rst_n           (rst_n),
     .seen_n          (reset_seen_n),
-    .early_n         (reset_early_n),
     .partition_rst_n (partition_rst_n),
     .unit_rst_n      (unit_rst_n)
   );
@@ -123,7 +121,7 @@ module dsu_top (
   dsu_top_distributor u_distributor (
     .clk          (clk),
     .rst_n        (unit_rst_n[0]),
-    .early_rst_n  (reset_early_n),
+    .seen_n       (reset_seen_n),
     .scan_en      (scan_en),
     .smp0_valid   (smp0_valid),
     .smp0_ready   (smp0_ready),
@@ -148,6 +146,7 @@ module dsu_top (
   dsu_top_collector u_collector (
     .clk        (clk),
     .rst_n      (unit_rst_n[1]),
+    .seen_n     (reset_seen_n),
     .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_data   (res_data),

@@ -66,17 +66,51 @@ module dsu_top_ahb (
     .q   (status_seen)
   );
 
-  // ADDRESS DECODE
-  wire       address_phase;
-  wire [9:0] word;
-  wire       size_error;
-  wire       core_side;
-  wire       mapped;
-  reg  [2:0] stage_select;
+  // ADDRESS PHASE CAPTURE
+  // An address phase sampled in the two edges of synchronized reset after hresetn rises is kept and
+  // answered with wait states once the block leaves reset. The kept flops need no reset: the master
+  // drives IDLE while hresetn is low, so they are clear when the block leaves reset. A transfer is kept
+  // for two edges only, so no power-up value can hold ahb_hreadyout low.
+  wire        address_phase;
+  reg         kept_first;
+  reg         kept_second;
+  wire        kept;
+  reg  [11:0] kept_address;
+  reg         kept_write;
+  reg  [2:0]  kept_size;
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign word = ahb_haddr[11:2];
-  assign size_error = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+  assign kept = kept_first | kept_second;
+
+  always @(posedge hclk) begin
+    kept_first <= ~rst_n & address_phase;
+    kept_second <= ~rst_n & kept_first;
+  end
+
+  always @(posedge hclk) begin
+    if (!rst_n && address_phase) begin
+      kept_address <= ahb_haddr;
+      kept_write <= ahb_hwrite;
+      kept_size <= ahb_hsize;
+    end
+  end
+
+  // ADDRESS DECODE
+  wire        start;
+  wire [11:0] address;
+  wire        write;
+  wire [2:0]  size;
+  wire [9:0]  word;
+  wire        size_error;
+  wire        core_side;
+  wire        mapped;
+  reg  [2:0]  stage_select;
+
+  assign address = kept ? kept_address : ahb_haddr;
+  assign write = kept ? kept_write : ahb_hwrite;
+  assign size = kept ? kept_size : ahb_hsize;
+  assign word = address[11:2];
+  assign size_error = (size != 3'b010) | (address[1:0] != 2'b00);
   assign core_side = (word == 10'd1) | (word == 10'd9) | (word >= 10'd12 && word <= 10'd15);
   assign mapped = core_side | (word == 10'd0) | (word == 10'd2) | (word >= 10'd4 && word <= 10'd8);
 
@@ -148,7 +182,9 @@ module dsu_top_ahb (
   wire        accept;
   reg  [31:0] read_value;
 
+  // A kept transfer starts on the first edge out of reset; its wait state keeps any address phase off that edge.
   assign accept = address_phase & ((state == STATE_IDLE) | (state == STATE_ERROR_SECOND));
+  assign start = accept | kept;
 
   always @* begin
     case (word)
@@ -161,7 +197,7 @@ module dsu_top_ahb (
   always @(posedge hclk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= ~(address_phase | kept_first);
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
       write_select <= STAGE_NONE;
@@ -212,7 +248,7 @@ module dsu_top_ahb (
         end
       endcase
 
-      if (accept) begin
+      if (start) begin
         ahb_hrdata <= 32'd0;
         if (size_error | ~mapped) begin
           state <= STATE_ERROR_FIRST;
@@ -223,8 +259,8 @@ module dsu_top_ahb (
           ahb_hreadyout <= 1'b0;
           ahb_hresp <= 1'b0;
           pending_offset <= word[3:0];
-          pending_write <= ahb_hwrite;
-        end else if (ahb_hwrite) begin
+          pending_write <= write;
+        end else if (write) begin
           ahb_hresp <= 1'b0;
           write_select <= stage_select;
         end else begin

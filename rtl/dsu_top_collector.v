@@ -2,6 +2,7 @@
 module dsu_top_collector (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         seen_n,       // synchronized rst_n, ahead of the unit reset
   input  wire         scan_en,
 
   input  wire [7:0]   res_valid,
@@ -130,8 +131,12 @@ module dsu_top_collector (
 
   // PORT SELECTION
   // Each port picks one head a cycle into its candidate register, which then feeds the port's skid
-  // buffer. A head waits while the other port's candidate or skid buffer holds an older result of
-  // its tile; results of one tile come from one partition buffer, so anything already there is older.
+  // buffer. Results of one tile come from one partition buffer, so any result of the head's tile
+  // already in a port is older than the head.
+  // A head may follow an older result of its tile on the other port once that result is at the other
+  // port's output register, so a tile alternating between the ports keeps one result every two cycles.
+  // It then waits in its port's wait register until that result is taken, and results of other tiles
+  // pass it there.
   wire        port0_can_push;
   wire        port1_can_push;
   wire        port0_out_valid;
@@ -146,8 +151,18 @@ module dsu_top_collector (
   reg         candidate1_valid;
   wire [54:0] candidate0_data;
   wire [54:0] candidate1_data;
+  reg         wait0_valid;
+  reg         wait1_valid;
+  wire [54:0] wait0_data;
+  wire [54:0] wait1_data;
+  wire [19:0] candidate0_tile;
+  wire [19:0] candidate1_tile;
+  wire [19:0] wait0_tile;
+  wire [19:0] wait1_tile;
   wire        push0;
   wire        push1;
+  wire [54:0] push0_data;
+  wire [54:0] push1_data;
   wire        select0;
   wire        select1;
   reg  [7:0]  request0;
@@ -156,31 +171,108 @@ module dsu_top_collector (
   reg         head_valid;
   reg         head_port;
 
-  assign push0 = candidate0_valid & port0_can_push;
-  assign push1 = candidate1_valid & port1_can_push;
-  assign select0 = ~candidate0_valid | port0_can_push;
-  assign select1 = ~candidate1_valid | port1_can_push;
+  // Ordering against the other port's output register
+  wire        candidate0_behind;
+  wire        candidate1_behind;
+  wire        wait0_behind;
+  wire        wait1_behind;
+  wire        release0;
+  wire        release1;
+  wire        advance0;
+  wire        advance1;
+  wire        park0;
+  wire        park1;
 
-  // The compares run a cycle ahead on the next head tile. A port can gain a result in that cycle only
-  // from a partition picked then, and that partition sits out the next cycle, so the stale bits are safe.
-  reg  [7:0]  held_by_port0;
-  reg  [7:0]  held_by_port1;
-  reg  [7:0]  held0_next;
-  reg  [7:0]  held1_next;
+  assign candidate0_tile = candidate0_data[51:32];
+  assign candidate1_tile = candidate1_data[51:32];
+  assign wait0_tile = wait0_data[51:32];
+  assign wait1_tile = wait1_data[51:32];
+
+  assign candidate0_behind = port1_out_valid & (candidate0_tile == port1_out_tile);
+  assign candidate1_behind = port0_out_valid & (candidate1_tile == port0_out_tile);
+  assign wait0_behind = port1_out_valid & (wait0_tile == port1_out_tile);
+  assign wait1_behind = port0_out_valid & (wait1_tile == port0_out_tile);
+
+  // The wait register goes first, then the candidate
+  assign release0 = wait0_valid & ~wait0_behind & port0_can_push;
+  assign release1 = wait1_valid & ~wait1_behind & port1_can_push;
+  assign advance0 = candidate0_valid & ~candidate0_behind & port0_can_push & ~release0;
+  assign advance1 = candidate1_valid & ~candidate1_behind & port1_can_push & ~release1;
+  assign park0 = candidate0_valid & candidate0_behind & (~wait0_valid | release0);
+  assign park1 = candidate1_valid & candidate1_behind & (~wait1_valid | release1);
+
+  assign push0 = release0 | advance0;
+  assign push1 = release1 | advance1;
+  assign push0_data = release0 ? wait0_data : candidate0_data;
+  assign push1_data = release1 ? wait1_data : candidate1_data;
+
+  // A candidate surely leaves when the wait register is empty and the port can take a result.
+  assign select0 = ~candidate0_valid | (~wait0_valid & port0_can_push);
+  assign select1 = ~candidate1_valid | (~wait1_valid & port1_can_push);
+
+  dsu_top_gated_register #(.WIDTH(55)) u_wait0 (
+    .clk         (clk),
+    .enable      (park0),
+    .test_enable (scan_en),
+    .d           (candidate0_data),
+    .q           (wait0_data)
+  );
+
+  dsu_top_gated_register #(.WIDTH(55)) u_wait1 (
+    .clk         (clk),
+    .enable      (park1),
+    .test_enable (scan_en),
+    .d           (candidate1_data),
+    .q           (wait1_data)
+  );
+
+  // HEAD HOLDS
+  // The compares run a cycle ahead on the next head tile, against where each result can be in the
+  // cycle of the request. A port can gain a result in that cycle only from a partition picked then,
+  // and that partition sits out the next cycle, so the stale bits are safe. A result that is moving
+  // into an empty output register of the other port does not hold the head.
+  wire        candidate0_to_output;
+  wire        candidate1_to_output;
+  wire        wait0_to_output;
+  wire        wait1_to_output;
+  reg  [7:0]  held;
+  reg  [7:0]  held_next;
+  reg         held_for_port1;
+  reg         held_for_port0;
+
+  assign candidate0_to_output = advance0 & ~port0_out_valid & ~port0_skid_valid;
+  assign candidate1_to_output = advance1 & ~port1_out_valid & ~port1_skid_valid;
+  assign wait0_to_output = release0 & ~port0_out_valid & ~port0_skid_valid;
+  assign wait1_to_output = release1 & ~port1_out_valid & ~port1_skid_valid;
 
   always @* begin
     for (p = 0; p < 8; p = p + 1) begin
       head_tile = head_info_next[p*21 +: 20];
-      held0_next[p] = (candidate0_valid & (candidate0_data[51:32] == head_tile))
-                    | (port0_out_valid & (port0_out_tile == head_tile))
-                    | (port0_skid_valid & (port0_skid_tile == head_tile));
-      held1_next[p] = (candidate1_valid & (candidate1_data[51:32] == head_tile))
-                    | (port1_out_valid & (port1_out_tile == head_tile))
-                    | (port1_skid_valid & (port1_skid_tile == head_tile));
+      head_port = head_info_next[p*21 + 20];
+
+      // Head bound to port 1
+      held_for_port1 = (candidate0_valid & (candidate0_tile == head_tile) & ~candidate0_to_output)
+                     | (wait0_valid & (wait0_tile == head_tile) & ~wait0_to_output)
+                     | (port0_skid_valid & (port0_skid_tile == head_tile))
+                     | (candidate1_valid & (candidate1_tile == head_tile) & ~advance1)
+                     | (wait1_valid & (wait1_tile == head_tile) & ~release1);
+
+      // Head bound to port 0
+      held_for_port0 = (candidate1_valid & (candidate1_tile == head_tile) & ~candidate1_to_output)
+                     | (wait1_valid & (wait1_tile == head_tile) & ~wait1_to_output)
+                     | (port1_skid_valid & (port1_skid_tile == head_tile))
+                     | (candidate0_valid & (candidate0_tile == head_tile) & ~advance0)
+                     | (wait0_valid & (wait0_tile == head_tile) & ~release0);
+
+      held_next[p] = head_port ? held_for_port1 : held_for_port0;
+    end
+  end
+
+  always @* begin
+    for (p = 0; p < 8; p = p + 1) begin
       head_valid = (occupancy[p*3 +: 3] != 3'd0) & ~popped[p];
-      head_port = head_info[p*21 + 20];
-      request0[p] = head_valid & ~head_port & ~held_by_port1[p] & select0;
-      request1[p] = head_valid & head_port & ~held_by_port0[p] & select1;
+      request0[p] = head_valid & ~head_info[p*21 + 20] & ~held[p] & select0;
+      request1[p] = head_valid & head_info[p*21 + 20] & ~held[p] & select1;
     end
   end
 
@@ -230,9 +322,10 @@ module dsu_top_collector (
   dsu_top_result_port u_port0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .seen_n     (seen_n),
     .scan_en    (scan_en),
     .push       (push0),
-    .push_data  (candidate0_data),
+    .push_data  (push0_data),
     .can_push   (port0_can_push),
     .res_valid  (res0_valid),
     .res_ready  (res0_ready),
@@ -247,9 +340,10 @@ module dsu_top_collector (
   dsu_top_result_port u_port1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .seen_n     (seen_n),
     .scan_en    (scan_en),
     .push       (push1),
-    .push_data  (candidate1_data),
+    .push_data  (push1_data),
     .can_push   (port1_can_push),
     .res_valid  (res1_valid),
     .res_ready  (res1_ready),
@@ -284,8 +378,9 @@ module dsu_top_collector (
       candidate0_valid <= 1'b0;
       candidate1_valid <= 1'b0;
       popped <= 8'd0;
-      held_by_port0 <= 8'd0;
-      held_by_port1 <= 8'd0;
+      held <= 8'd0;
+      wait0_valid <= 1'b0;
+      wait1_valid <= 1'b0;
       last0 <= 3'd7;
       last1 <= 3'd7;
       empty <= 1'b0;
@@ -296,17 +391,19 @@ module dsu_top_collector (
       occupancy <= occupancy_next;
       res_credit <= pop;
       popped <= pop;
-      held_by_port0 <= held0_next;
-      held_by_port1 <= held1_next;
-      candidate0_valid <= (grant0 != 8'd0) | (candidate0_valid & ~push0);
-      candidate1_valid <= (grant1 != 8'd0) | (candidate1_valid & ~push1);
+      held <= held_next;
+      candidate0_valid <= (grant0 != 8'd0) | (candidate0_valid & ~advance0 & ~park0);
+      candidate1_valid <= (grant1 != 8'd0) | (candidate1_valid & ~advance1 & ~park1);
+      wait0_valid <= park0 | (wait0_valid & ~release0);
+      wait1_valid <= park1 | (wait1_valid & ~release1);
       if (grant0 != 8'd0) begin
         last0 <= grant0_index;
       end
       if (grant1 != 8'd0) begin
         last1 <= grant1_index;
       end
-      empty <= ~|arrive_valid & ~|occupancy & ~|res_credit & ~candidate0_valid & ~candidate1_valid & ~port0_out_valid & ~port0_skid_valid & ~port1_out_valid & ~port1_skid_valid;
+      empty <= ~|arrive_valid & ~|occupancy & ~|res_credit & ~candidate0_valid & ~candidate1_valid & ~wait0_valid & ~wait1_valid
+             & ~port0_out_valid & ~port0_skid_valid & ~port1_out_valid & ~port1_skid_valid;
     end
   end
 

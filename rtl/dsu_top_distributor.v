@@ -2,7 +2,7 @@
 module dsu_top_distributor (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         early_rst_n,
+  input  wire         seen_n,         // synchronized rst_n, ahead of the unit reset
   input  wire         scan_en,
 
   input  wire         smp0_valid,
@@ -263,8 +263,8 @@ module dsu_top_distributor (
     end else begin
       entry_valid <= valid_next;
       entry_ahead <= ahead_next;
-      ready0 <= early_rst_n & open & ~(valid_next[0] & valid_next[1]);
-      ready1 <= early_rst_n & open & ~(valid_next[2] & valid_next[3]);
+      ready0 <= seen_n & open & ~(valid_next[0] & valid_next[1]);
+      ready1 <= seen_n & open & ~(valid_next[2] & valid_next[3]);
       blk0_valid <= blk0_next;
       blk1_valid <= blk1_next;
       credit_return <= blk_credit;

@@ -3,7 +3,6 @@ module dsu_top_reset (
   input  wire       clk,
   input  wire       rst_n,
   output wire       seen_n,            // synchronized pin, two edges after it
-  output wire       early_n,           // one stage ahead of every unit reset
   output wire [7:0] partition_rst_n,
   output wire [4:0] unit_rst_n
 );
@@ -26,7 +25,6 @@ module dsu_top_reset (
   end
 
   assign seen_n = synchronized_n;
-  assign early_n = centre_n;
   assign partition_rst_n = partition_stage_n;
   assign unit_rst_n = unit_stage_n;
 

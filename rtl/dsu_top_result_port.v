@@ -2,6 +2,7 @@
 module dsu_top_result_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        seen_n,          // synchronized rst_n, ahead of the unit reset
   input  wire        scan_en,
 
   input  wire        push,            // only while can_push
@@ -50,7 +51,8 @@ module dsu_top_result_port (
       held_valid <= 1'b0;
       taken <= 1'b0;
     end else begin
-      output_valid <= ~output_load | held_valid | push;
+      // The result is withdrawn on the edge the core enters reset, two edges before this unit's reset.
+      output_valid <= seen_n & (~output_load | held_valid | push);
       held_valid <= ~output_load & (held_valid | push);
       taken <= output_valid & res_ready;
     end
