@@ -1,0 +1,4 @@
+# Wrong expected bit
+STUCK_PART=5
+STUCK_MACRO=1
+EXPECTED_BIT=20
