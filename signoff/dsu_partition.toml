@@ -1,0 +1,40 @@
+include = "signoff/dsu_partition.limits.toml"
+design = "designs/dsu_partition.json"
+
+[files]
+synth = "build/flow/dsu_partition/results/1_2_yosys.v"
+odb = "build/flow/dsu_partition/results/6_final.odb"
+gds = "build/flow/dsu_partition/results/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dsu_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsu_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dsu_partition/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dsu_partition/mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into twelve chains after placement; the RTL holds the ports only"

@@ -1,0 +1,2741 @@
+`timescale 1ns / 1ps
+
+module dsu_tb;
+
+  import dsu_ref::*;
+
+  // CLOCKS AND RESETS
+
+  real  period_ns = 0.909;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+  logic tck_running = 1'b1;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic tap_trst_n = 1'b1;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    #0.31;
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #(low_ps / 1000.0);
+    end
+  end
+
+  initial begin
+    #0.77;
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  // A stopped tck stays low; it restarts in its old phase.
+  initial begin
+    #3.3;
+    forever begin
+      if (tck_running)
+        tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+      #10.0;
+    end
+  end
+
+  // DESIGN
+
+  logic [1:0]   smp_valid = '0;
+  logic [447:0] smp_data [2];
+  logic [1:0]   res_ready = '0;
+  wire          smp0_ready;
+  wire          smp1_ready;
+  wire          res0_valid;
+  wire          res1_valid;
+  wire [63:0]   res0_data;
+  wire [63:0]   res1_data;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire [31:0]   ahb_hrdata;
+
+  logic         tap_tms = 1'b1;
+  logic         tap_tdi = 1'b0;
+  wire          tap_tdo;
+
+  wire          l2_link_active;
+  wire          l2_req_valid;
+  wire [19:0]   l2_req_tile;
+  logic         l2_req_credit = 1'b0;
+  logic         l2_fill_valid = 1'b0;
+  logic         l2_fill_last = 1'b0;
+  logic [255:0] l2_fill_data = '0;
+  wire          l2_evict_valid;
+  wire          l2_evict_last;
+  wire [255:0]  l2_evict_data;
+  logic         l2_evict_credit = 1'b0;
+
+  logic         scan_en = 1'b0;
+  logic [103:0] scan_in = '0;
+  wire  [103:0] scan_out;
+
+  // Single-slave bus, so HREADY is the slave's own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  dsu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .tck             (tck),
+    .tap_trst_n      (tap_trst_n),
+    .smp0_valid      (smp_valid[0]),
+    .smp0_ready      (smp0_ready),
+    .smp0_data       (smp_data[0]),
+    .smp1_valid      (smp_valid[1]),
+    .smp1_ready      (smp1_ready),
+    .smp1_data       (smp_data[1]),
+    .res0_valid      (res0_valid),
+    .res0_ready      (res_ready[0]),
+    .res0_data       (res0_data),
+    .res1_valid      (res1_valid),
+    .res1_ready      (res_ready[1]),
+    .res1_data       (res1_data),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .l2_link_active  (l2_link_active),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_tile     (l2_req_tile),
+    .l2_req_credit   (l2_req_credit),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_last    (l2_fill_last),
+    .l2_fill_data    (l2_fill_data),
+    .l2_evict_valid  (l2_evict_valid),
+    .l2_evict_last   (l2_evict_last),
+    .l2_evict_data   (l2_evict_data),
+    .l2_evict_credit (l2_evict_credit),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // REGISTER MAP
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_STAGE_DEPTH = 12'h010;
+  localparam logic [11:0] REG_STAGE_FRONT = 12'h014;
+  localparam logic [11:0] REG_STAGE_FRONT_OPS = 12'h018;
+  localparam logic [11:0] REG_STAGE_BACK = 12'h01C;
+  localparam logic [11:0] REG_STAGE_BACK_OPS = 12'h020;
+  localparam logic [11:0] REG_COMMIT = 12'h024;
+  localparam logic [11:0] REG_BLOCKS = 12'h030;
+  localparam logic [11:0] REG_RESULTS = 12'h034;
+  localparam logic [11:0] REG_MISSES = 12'h038;
+  localparam logic [11:0] REG_SPILLS = 12'h03C;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b0010;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_SCAN_CONFIG = 4'b0100;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam logic [31:0] ID_VALUE = 32'h44535530;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1D5A0001;
+
+  localparam int TAGS = 65536;
+  localparam int CYCLE_LIMIT = 60000;
+
+  // RUN STATE
+
+  string test_name = "";
+  int    seed = 1;
+  longint cycle = 0;
+  int    errors = 0;
+  logic  checks_on = 1'b0;
+  logic  finished = 1'b0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("errors %0d", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > CYCLE_LIMIT && !finished) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+
+  // RANDOM NUMBERS
+
+  logic [63:0] prng = 64'h2545F4914F6CDD1D;
+
+  function automatic logic [31:0] random32();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[63:32] ^ prng[31:0];
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic logic chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // BLOCK RECORDS
+
+  localparam byte FREE = 0;
+  localparam byte QUEUED = 1;
+  localparam byte ACCEPTED = 2;
+  localparam byte DONE = 3;
+  localparam byte LOST = 4;
+
+  logic [447:0] block_data [TAGS];
+  byte          block_status [TAGS];
+  byte          block_input [TAGS];
+  longint       block_seq [TAGS];
+  longint       block_cycle [TAGS];
+  longint       block_result_cycle [TAGS];
+  logic [41:0]  block_old [TAGS];
+  logic [41:0]  block_new [TAGS];
+  int           block_commit [TAGS];
+  int           block_prev [TAGS];
+  logic [15:0]  block_mask [TAGS];
+  logic         block_forwarded [TAGS];
+  logic         block_forward_sent [TAGS];
+
+  int     next_tag = 0;
+  longint accept_count = 0;
+  int     outstanding = 0;
+  int     blocks_since_reset = 0;
+  int     results_since_reset = 0;
+  int     requests_since_reset = 0;
+  int     spills_since_reset = 0;
+  int     results_taken = 0;
+  longint last_progress = 0;
+
+  int    input_queue [2][$];
+  logic  input_hold [2];
+  int    input_gap_percent = 0;
+  int    ready_percent [2];
+  logic  ready_stall [2];
+
+  // Tile state after the block that spilled it, from the model and from the
+  // spill message, compared once both are known.
+  tile_t spill_model [int];
+  tile_t spill_message [int];
+  longint last_forward [int];
+
+  int    tile_last [int];
+  int    tile_pending [int];
+  tile_t model_tile [int];
+  logic  touched [int];
+
+  initial begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      block_data[tag] = '0;
+      block_status[tag] = FREE;
+      block_input[tag] = 0;
+      block_seq[tag] = 0;
+      block_cycle[tag] = 0;
+      block_result_cycle[tag] = 0;
+      block_old[tag] = '0;
+      block_new[tag] = '0;
+      block_commit[tag] = -1;
+      block_prev[tag] = -1;
+      block_mask[tag] = '0;
+      block_forwarded[tag] = 1'b0;
+      block_forward_sent[tag] = 1'b0;
+    end
+    for (int n = 0; n < 2; n++) begin
+      smp_data[n] = '0;
+      input_hold[n] = 1'b0;
+      ready_percent[n] = 100;
+      ready_stall[n] = 1'b0;
+    end
+  end
+
+  function automatic logic [19:0] tile_address(int partition, int index, int tag);
+    logic [19:0] address;
+    address[2:0] = partition[2:0];
+    address[10:3] = index[7:0];
+    address[19:11] = tag[8:0];
+    return address;
+  endfunction
+
+  function automatic int queue_block(int port, logic [19:0] tile, logic [1:0] quad, logic facing, logic [2:0] slot,
+                                     logic [15:0] coverage, logic [15:0][23:0] depths);
+    int tag;
+    tag = next_tag;
+    if (next_tag >= TAGS - 1) begin
+      fail("block tags exhausted");
+      return 0;
+    end
+    next_tag++;
+    block_data[tag] = make_block(tile, quad, facing, slot, coverage, depths, tag[15:0]);
+    block_status[tag] = QUEUED;
+    input_queue[port].push_back(tag);
+    return tag;
+  endfunction
+
+  // DRAW-STATE SLOTS
+
+  // A commit may land anywhere in its handshake, and blocks accepted up to
+  // three cycles either side may see either contents, so those blocks carry
+  // both candidates and the result decides.
+  slot_t  slot_now [8];
+  slot_t  staged;
+  int     commit_id = 0;
+  logic   commit_running = 1'b0;
+  int     commit_slot = 0;
+  slot_t  commit_old;
+  slot_t  commit_new;
+  longint commit_end = 0;
+  longint commit_last_old [int];
+  longint commit_ended [int];
+  longint commit_first_new [int];
+  int     recent_tags [$];
+
+  initial begin
+    for (int s = 0; s < 8; s++)
+      slot_now[s] = '0;
+    staged = '0;
+    commit_old = '0;
+    commit_new = '0;
+  end
+
+  function automatic logic commit_window(int slot);
+    return commit_id > 0 && slot == commit_slot && (commit_running || cycle <= commit_end + 3);
+  endfunction
+
+  function automatic slot_t make_slot(logic depth_test, int depth_func, logic depth_write, logic stencil_test,
+                                      int stencil_func, int ref_value, int read_mask, int write_mask,
+                                      int sfail, int zfail, int zpass);
+    slot_t slot;
+    slot.depth_reg = {26'd0, stencil_test, depth_write, depth_func[2:0], depth_test};
+    slot.front = {5'd0, stencil_func[2:0], write_mask[7:0], read_mask[7:0], ref_value[7:0]};
+    slot.front_ops = {23'd0, zpass[2:0], zfail[2:0], sfail[2:0]};
+    slot.back = slot.front;
+    slot.back_ops = slot.front_ops;
+    return slot;
+  endfunction
+
+  function automatic slot_t random_slot();
+    slot_t slot;
+    slot.depth_reg = {26'd0, random32() & 32'h3F};
+    slot.front = random32() & 32'h07FFFFFF;
+    slot.front_ops = random32() & 32'h1FF;
+    slot.back = random32() & 32'h07FFFFFF;
+    slot.back_ops = random32() & 32'h1FF;
+    return slot;
+  endfunction
+
+  // ACCEPTANCE
+
+  function automatic void accept_block(int port, logic [447:0] block);
+    int tag;
+    int tile;
+    int slot;
+    logic facing;
+    tag = block_tag(block);
+    if (block_status[tag] != QUEUED || block_data[tag] != block) begin
+      fail($sformatf("input %0d took a block with tag %04h that the bench did not offer (state %0d)", port, tag,
+                     block_status[tag]));
+      return;
+    end
+    tile = block_tile(block);
+    slot = block_slot(block);
+    facing = block_facing(block);
+    block_status[tag] = ACCEPTED;
+    block_input[tag] = port;
+    block_seq[tag] = accept_count;
+    block_cycle[tag] = cycle;
+    accept_count++;
+    outstanding++;
+    blocks_since_reset++;
+    last_progress = cycle;
+    if (commit_window(slot)) begin
+      block_old[tag] = resolve(commit_old, facing);
+      block_new[tag] = resolve(commit_new, facing);
+      block_commit[tag] = commit_id;
+    end
+    else begin
+      block_old[tag] = resolve(slot_now[slot], facing);
+      block_new[tag] = block_old[tag];
+      block_commit[tag] = -1;
+    end
+    block_prev[tag] = tile_last.exists(tile) ? tile_last[tile] : -1;
+    tile_last[tile] = tag;
+    tile_pending[tile] = tile_pending.exists(tile) ? tile_pending[tile] + 1 : 1;
+    if (!model_tile.exists(tile))
+      model_tile[tile] = memory_tile(tile);
+    touched[tile] = 1'b1;
+    recent_tags.push_back(tag);
+    if (recent_tags.size() > 8)
+      void'(recent_tags.pop_front());
+  endfunction
+
+  // SCOREBOARD
+
+  function automatic void compare_spill(int tile);
+    string why;
+    if (!spill_model.exists(tile) || !spill_message.exists(tile))
+      return;
+    why = difference(spill_message[tile], spill_model[tile]);
+    if (why != "")
+      fail($sformatf("spill of %05h: %s", tile, why));
+    spill_model.delete(tile);
+    spill_message.delete(tile);
+  endfunction
+
+  function automatic void record_choice(int tag, logic saw_new);
+    int id;
+    id = block_commit[tag];
+    if (saw_new) begin
+      if (!commit_first_new.exists(id) || block_seq[tag] < commit_first_new[id])
+        commit_first_new[id] = block_seq[tag];
+    end
+    else if (!commit_last_old.exists(id) || block_seq[tag] > commit_last_old[id])
+      commit_last_old[id] = block_seq[tag];
+    if (commit_first_new.exists(id) && commit_last_old.exists(id) && commit_last_old[id] > commit_first_new[id])
+      fail($sformatf("commit %0d: block %0d saw the old slot after block %0d saw the new one", id,
+                     commit_last_old[id], commit_first_new[id]));
+  endfunction
+
+  function automatic void take_result(int port, logic [63:0] data);
+    int tag;
+    int tile;
+    logic [447:0] block;
+    tile_t old_try;
+    tile_t new_try;
+    logic [15:0] old_mask;
+    logic [15:0] new_mask;
+    logic old_forwarded;
+    logic new_forwarded;
+    logic old_match;
+    logic new_match;
+    int previous;
+
+    tag = data[31:16];
+    results_taken++;
+    results_since_reset++;
+    last_progress = cycle;
+    if (block_status[tag] != ACCEPTED) begin
+      fail($sformatf("result %016h on port %0d for tag %04h, which is %s", data, port, tag,
+                     block_status[tag] == DONE ? "already done" : block_status[tag] == LOST ? "lost in a reset" : "not accepted"));
+      return;
+    end
+    block = block_data[tag];
+    tile = block_tile(block);
+    block_status[tag] = DONE;
+    block_result_cycle[tag] = cycle;
+    block_mask[tag] = data[15:0];
+    block_forwarded[tag] = data[54];
+    outstanding--;
+    tile_pending[tile] = tile_pending[tile] - 1;
+
+    if (block_input[tag] != port)
+      fail($sformatf("tag %04h taken on input %0d left on result %0d", tag, block_input[tag], port));
+    if (data[51:32] != block_tile(block) || data[53:52] != block_quad(block))
+      fail($sformatf("tag %04h: result names tile %05h quadrant %0d, block has %05h %0d", tag, data[51:32],
+                     data[53:52], block_tile(block), block_quad(block)));
+    if (data[63:55] != 0)
+      fail($sformatf("tag %04h: reserved result bits %03h", tag, data[63:55]));
+    previous = block_prev[tag];
+    if (previous >= 0 && block_status[previous] == ACCEPTED)
+      fail($sformatf("tile %05h: result of tag %04h (block %0d) left before that of older tag %04h (block %0d)",
+                     tile, tag, block_seq[tag], previous, block_seq[previous]));
+
+    old_try = model_tile[tile];
+    new_try = model_tile[tile];
+    process(old_try, block, block_old[tag], old_mask, old_forwarded);
+    process(new_try, block, block_new[tag], new_mask, new_forwarded);
+    old_match = old_mask == data[15:0] && old_forwarded == data[54];
+    new_match = new_mask == data[15:0] && new_forwarded == data[54];
+
+    if (block_commit[tag] < 0 || (old_match && new_match && old_try == new_try)) begin
+      if (!old_match)
+        fail($sformatf("tile %05h quadrant %0d tag %04h (block %0d): mask %04h forwarded %0d, expected %04h %0d",
+                       tile, block_quad(block), tag, block_seq[tag], data[15:0], data[54], old_mask, old_forwarded));
+      model_tile[tile] = old_try;
+    end
+    else if (old_match && !new_match) begin
+      record_choice(tag, 1'b0);
+      model_tile[tile] = old_try;
+    end
+    else if (new_match && !old_match) begin
+      record_choice(tag, 1'b1);
+      model_tile[tile] = new_try;
+    end
+    else if (old_match && new_match) begin
+      // Same result from both slot contents, as for a forward. The commit has
+      // landed once an older block saw the new slot or its transfer ended.
+      if (commit_first_new.exists(block_commit[tag]) && commit_first_new[block_commit[tag]] < block_seq[tag]
+          || block_cycle[tag] > commit_ended[block_commit[tag]])
+        model_tile[tile] = new_try;
+      else
+        model_tile[tile] = old_try;
+    end
+    else begin
+      fail($sformatf("tile %05h tag %04h (block %0d, in a commit window): mask %04h forwarded %0d, expected %04h %0d (old slot) or %04h %0d (new slot)",
+                     tile, tag, block_seq[tag], data[15:0], data[54], old_mask, old_forwarded, new_mask, new_forwarded));
+      model_tile[tile] = old_try;
+    end
+
+    if (!data[54] && model_tile[tile].owned) begin
+      spill_model[tile] = model_tile[tile];
+      compare_spill(tile);
+    end
+  endfunction
+
+  // A core reset loses the unit's tile state; the model restarts from what L2
+  // and the depth cache hold.
+  function automatic void core_reset_model();
+    for (int tag = 0; tag < TAGS; tag++)
+      if (block_status[tag] == ACCEPTED) begin
+        block_status[tag] = LOST;
+        outstanding--;
+      end
+    tile_pending.delete();
+    spill_model.delete();
+    spill_message.delete();
+    foreach (model_tile[tile])
+      model_tile[tile] = memory_tile(tile);
+    blocks_since_reset = 0;
+    results_since_reset = 0;
+    requests_since_reset = 0;
+    spills_since_reset = 0;
+  endfunction
+
+  // L2 AND DEPTH CACHE
+
+  tile_words_t l2_words [int];
+  logic        dc_owned [int];
+  tile_t       dc_tile [int];
+
+  // Shadow of the unit's cache, keyed by partition and index, as the link
+  // shows it: a tile is held from its fill until an eviction, a request at
+  // its index, a flush or a core reset. A clean raw tile may leave silently
+  // under raw-slot pressure.
+  int   shadow_tile [int];
+  logic shadow_raw [int];
+  int   shadow_epoch [int];
+  int   flush_epoch = 0;
+  logic flush_running = 1'b0;
+
+  logic  link_up = 1'b0;
+  int    link_down_edges = 0;
+  int    req_credits = 0;
+  logic  req_credit_sent = 1'b0;
+  int    evict_credits = 0;
+  logic  evict_credit_sent = 1'b0;
+  logic  hold_req_credits = 1'b0;
+  logic  hold_evict_credits = 1'b0;
+  int    credit_withhold_percent = 0;
+  longint credit_gap_until = 0;
+  int    req_credit_cap = 15;
+  int    evict_credit_cap = 31;
+  int    fill_delay_min = 4;
+  int    fill_delay_max = 12;
+  logic [7:0] hold_fills = '0;
+  logic  randomize_fill_fields = 1'b0;
+
+  int     fill_wait_tile [$];
+  longint fill_wait_ready [$];
+  logic   fill_wait_requested [$];
+  logic [7:0] miss_open = '0;
+
+  logic         fill_active = 1'b0;
+  logic [255:0] fill_beats [3];
+  int           fill_total = 0;
+  int           fill_count = 0;
+  int           fill_tile = 0;
+  logic         fill_requested = 1'b0;
+  logic         fill_raw = 1'b0;
+
+  logic         message_active = 1'b0;
+  int           message_kind = 0;
+  int           message_total = 0;
+  int           message_count = 0;
+  int           message_tile = 0;
+  logic [255:0] message_beats [5];
+
+  int   requests_seen = 0;
+  int   evicts_seen = 0;
+  int   spills_seen = 0;
+  int   forwards_seen = 0;
+  int   last_spill_beats = 0;
+  int   fills_sent = 0;
+  logic requested_since_reset [int];
+
+  function automatic tile_t memory_tile(int tile);
+    tile_t state;
+    string why;
+    if (dc_owned.exists(tile) && dc_owned[tile])
+      return dc_tile[tile];
+    if (!l2_words.exists(tile))
+      return default_tile();
+    why = decode(l2_words[tile], state);
+    return state;
+  endfunction
+
+  function automatic void preload(int tile, tile_t state);
+    l2_words[tile] = encode(tile[19:0], state);
+  endfunction
+
+  function automatic int shadow_key(int tile);
+    return tile[2:0] * 256 + tile[10:3];
+  endfunction
+
+  function automatic logic shadow_holds(int tile);
+    int key;
+    key = shadow_key(tile);
+    return shadow_tile.exists(key) && shadow_tile[key] == tile;
+  endfunction
+
+  function automatic void link_down();
+    link_up = 1'b0;
+    req_credits = 0;
+    evict_credits = 0;
+    req_credit_sent = 1'b0;
+    evict_credit_sent = 1'b0;
+    message_active = 1'b0;
+    fill_active = 1'b0;
+    fill_wait_tile.delete();
+    fill_wait_ready.delete();
+    fill_wait_requested.delete();
+    miss_open = '0;
+    shadow_tile.delete();
+    shadow_raw.delete();
+    shadow_epoch.delete();
+  endfunction
+
+  function automatic void l2_request(logic [19:0] tile);
+    int partition;
+    int key;
+    partition = tile[2:0];
+    key = shadow_key(tile);
+    requests_seen++;
+    requests_since_reset++;
+    requested_since_reset[tile] = 1'b1;
+    if (!link_up)
+      fail($sformatf("fill request for %05h while the link is down", tile));
+    if (req_credits <= 0)
+      fail($sformatf("fill request for %05h without a request credit", tile));
+    else
+      req_credits--;
+    if (miss_open[partition])
+      fail($sformatf("fill request for %05h while partition %0d has a miss outstanding", tile, partition));
+    if (message_active && message_tile[2:0] == partition)
+      fail($sformatf("fill request for %05h during an evict-channel message of tile %05h of its partition", tile, message_tile));
+    if (shadow_holds(tile) && shadow_epoch[key] == flush_epoch && !shadow_raw[key])
+      fail($sformatf("fill request for %05h, which the unit holds", tile));
+    shadow_tile.delete(key);
+    miss_open[partition] = 1'b1;
+    fill_wait_tile.push_back(tile);
+    fill_wait_ready.push_back(cycle + fill_delay_min + below(fill_delay_max - fill_delay_min + 1));
+    fill_wait_requested.push_back(1'b1);
+  endfunction
+
+  function automatic tile_words_t message_words(logic raw);
+    tile_words_t words;
+    words = '0;
+    words.tag_word = message_beats[0][255:192];
+    words.mask_word = message_beats[0][191:64];
+    if (raw) begin
+      int first;
+      first = (message_kind == 1) ? 3 : 1;
+      words.raw[1:0] = message_beats[first];
+      words.raw[3:2] = message_beats[first + 1];
+    end
+    return words;
+  endfunction
+
+  function automatic void apply_message();
+    int tile;
+    tile_words_t words;
+    tile_t state;
+    string why;
+    logic raw;
+    tile = message_tile;
+    raw = message_beats[0][205:204] == 2'd2;
+
+    case (message_kind)
+      0: begin
+        evicts_seen++;
+        words = message_words(raw);
+        if (words.tag_word[11:3] != tile[19:11])
+          fail($sformatf("evict of %05h carries tag %03h", tile, words.tag_word[11:3]));
+        if (words.tag_word[2])
+          fail($sformatf("evict of %05h has owner set", tile));
+        if (dc_owned.exists(tile) && dc_owned[tile])
+          fail($sformatf("evict of %05h, which the depth cache owns", tile));
+        if (!shadow_holds(tile))
+          fail($sformatf("evict of %05h, which the unit does not hold", tile));
+        why = decode(words, state);
+        if (why != "")
+          fail($sformatf("evict of %05h: %s", tile, why));
+        if (model_tile.exists(tile) && (!tile_pending.exists(tile) || tile_pending[tile] == 0)) begin
+          why = difference(state, model_tile[tile]);
+          if (why != "")
+            fail($sformatf("evict of %05h: %s", tile, why));
+        end
+        l2_words[tile] = words;
+        shadow_tile.delete(shadow_key(tile));
+      end
+      1: begin
+        logic [1:0] quad;
+        logic [15:0] write_mask;
+        logic [383:0] depths;
+        spills_seen++;
+        spills_since_reset++;
+        last_spill_beats = message_total;
+        words = message_words(raw);
+        quad = message_beats[0][26:25];
+        write_mask = message_beats[0][42:27];
+        depths = {message_beats[2][127:0], message_beats[1]};
+        if (words.tag_word[11:3] != tile[19:11])
+          fail($sformatf("spill of %05h carries tag %03h", tile, words.tag_word[11:3]));
+        if (dc_owned.exists(tile) && dc_owned[tile])
+          fail($sformatf("second spill of %05h", tile));
+        if (!shadow_holds(tile))
+          fail($sformatf("spill of %05h, which the unit does not hold", tile));
+        if (write_mask == 0)
+          fail($sformatf("spill of %05h with an empty depth write mask", tile));
+        words.tag_word[2] = 1'b0;
+        why = decode(words, state);
+        if (why != "")
+          fail($sformatf("spill of %05h: %s", tile, why));
+        state.owned = 1'b1;
+        for (int index = 0; index < 64; index++)
+          state.depth[index] = plane_at(state.z0, state.dzdx, state.dzdy, sample_x(index), sample_y(index));
+        for (int i = 0; i < 16; i++)
+          if (write_mask[i])
+            state.depth[16 * quad + i] = depths[24 * i +: 24];
+        dc_owned[tile] = 1'b1;
+        dc_tile[tile] = state;
+        spill_message[tile] = state;
+        compare_spill(tile);
+      end
+      2: begin
+        logic [441:0] bits;
+        logic [41:0] state_bits;
+        tile_t owned_state;
+        logic [15:0] mask;
+        logic forwarded;
+        int tag;
+        forwards_seen++;
+        state_bits = message_beats[0][66:25];
+        bits = {message_beats[1][252:0], message_beats[0][255:67]};
+        tag = bits[441:426];
+        if (!(dc_owned.exists(tile) && dc_owned[tile]))
+          fail($sformatf("forward of %05h before its spill", tile));
+        else if (block_tile({6'd0, bits}) != tile)
+          fail($sformatf("forward header names %05h, its block %05h", tile, block_tile({6'd0, bits})));
+        else begin
+          if (block_status[tag] != ACCEPTED && block_status[tag] != DONE)
+            fail($sformatf("forward of tile %05h for tag %04h, which is not in flight", tile, tag));
+          else if (block_data[tag][441:0] != bits)
+            fail($sformatf("forward of tag %04h carries other block bits", tag));
+          else if (state_bits != block_old[tag] && state_bits != block_new[tag])
+            fail($sformatf("forward of tag %04h carries state %011h, expected %011h", tag, state_bits, block_old[tag]));
+          else if (block_forward_sent[tag])
+            fail($sformatf("second forward of tag %04h", tag));
+          else if (last_forward.exists(tile) && last_forward[tile] > block_seq[tag])
+            fail($sformatf("forward of tile %05h for block %0d after the forward of younger block %0d", tile,
+                           block_seq[tag], last_forward[tile]));
+          block_forward_sent[tag] = 1'b1;
+          last_forward[tile] = block_seq[tag];
+          owned_state = dc_tile[tile];
+          process(owned_state, {6'd0, bits}, state_bits, mask, forwarded);
+          dc_tile[tile] = owned_state;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void evict_beat(logic last, logic [255:0] data, logic [19:0] request_tile, logic request_seen);
+    if (evict_credits <= 0)
+      fail("evict-channel beat without a credit");
+    else
+      evict_credits--;
+
+    if (!message_active) begin
+      int kind;
+      int total;
+      logic raw;
+      kind = data[1:0];
+      total = data[4:2] + 1;
+      raw = data[205:204] == 2'd2;
+      message_active = 1'b1;
+      message_kind = kind;
+      message_total = total;
+      message_count = 0;
+      message_tile = data[24:5];
+      if (evict_credits + 1 < total)
+        fail($sformatf("message of %0d beats started with %0d credits", total, evict_credits + 1));
+      case (kind)
+        0: if (total != (raw ? 3 : 1))
+             fail($sformatf("evict of %05h with %0d beats", message_tile, total));
+        1: if (total != (raw ? 5 : 3))
+             fail($sformatf("spill of %05h with %0d beats", message_tile, total));
+        2: if (total != 2)
+             fail($sformatf("forward of %05h with %0d beats", message_tile, total));
+        default: fail($sformatf("message kind %0d on the evict channel, header %07h", kind, data[24:0]));
+      endcase
+      if (request_seen && request_tile == data[24:5])
+        fail($sformatf("request and message of %05h reach the pins on one edge", message_tile));
+    end
+
+    message_beats[message_count] = data;
+    message_count++;
+    if (last != (message_count == message_total)) begin
+      fail($sformatf("message of %05h: last flag %0d on beat %0d of %0d", message_tile, last, message_count, message_total));
+      message_active = 1'b0;
+      return;
+    end
+    if (last) begin
+      message_active = 1'b0;
+      if (message_kind <= 2)
+        apply_message();
+    end
+  endfunction
+
+  function automatic void start_fill(int tile, logic requested, tile_words_t seeded, logic use_seeded);
+    tile_words_t words;
+    logic owner;
+    owner = dc_owned.exists(tile) && dc_owned[tile];
+    if (use_seeded)
+      words = seeded;
+    else if (owner) begin
+      words = '0;
+      words.tag_word[0] = 1'b1;
+      words.tag_word[2] = 1'b1;
+      words.tag_word[11:3] = tile[19:11];
+    end
+    else if (l2_words.exists(tile))
+      words = l2_words[tile];
+    else
+      words = encode(tile[19:0], default_tile());
+    // The dirty bit and raw slot of a fill are ignored, so they are noise here.
+    words.tag_word[1] = randomize_fill_fields ? random32() : 1'b0;
+    if (!owner)
+      words.tag_word[36:30] = randomize_fill_fields ? random32() : 7'd0;
+    fill_raw = words_raw(words);
+    fill_total = fill_raw ? 3 : 1;
+    fill_beats[0] = {words.tag_word, words.mask_word, 39'd0, tile[19:0], 3'(fill_total - 1), 2'd3};
+    fill_beats[1] = words.raw[1:0];
+    fill_beats[2] = words.raw[3:2];
+    fill_count = 0;
+    fill_tile = tile;
+    fill_requested = requested;
+    fill_active = 1'b1;
+  endfunction
+
+  tile_words_t injected_words [$];
+  int          injected_tile [$];
+
+  // Each edge: link state, requests, evict-channel beats, credits, fills.
+  function automatic void l2_edge();
+    logic request_seen;
+    logic [19:0] request_tile;
+
+    if (!l2_link_active) begin
+      if (link_up)
+        link_down();
+      link_down_edges++;
+      if (link_down_edges > 2 && checks_on && l2_req_valid)
+        fail("fill request while the link is down");
+      if (link_down_edges > 2 && checks_on && l2_evict_valid)
+        fail("evict-channel beat while the link is down");
+      l2_req_credit <= 1'b0;
+      l2_evict_credit <= 1'b0;
+      l2_fill_valid <= 1'b0;
+      l2_fill_last <= 1'b0;
+      return;
+    end
+    link_up = 1'b1;
+    link_down_edges = 0;
+
+    request_seen = l2_req_valid;
+    request_tile = l2_req_tile;
+    if (l2_req_valid)
+      l2_request(l2_req_tile);
+    if (l2_evict_valid)
+      evict_beat(l2_evict_last, l2_evict_data, request_tile, request_seen);
+
+    // Credits count from the edge after the pulse, when the unit has seen it.
+    req_credits += req_credit_sent;
+    evict_credits += evict_credit_sent;
+    req_credit_sent = 1'b0;
+    evict_credit_sent = 1'b0;
+    if (credit_withhold_percent > 0 && cycle >= credit_gap_until && chance(credit_withhold_percent))
+      credit_gap_until = cycle + 20 + below(100);
+    if (!hold_req_credits && cycle >= credit_gap_until && req_credits < req_credit_cap)
+      req_credit_sent = 1'b1;
+    if (!hold_evict_credits && cycle >= credit_gap_until && evict_credits < evict_credit_cap)
+      evict_credit_sent = 1'b1;
+    l2_req_credit <= req_credit_sent;
+    l2_evict_credit <= evict_credit_sent;
+
+    if (!fill_active) begin
+      if (injected_tile.size() > 0)
+        start_fill(injected_tile.pop_front(), 1'b0, injected_words.pop_front(), 1'b1);
+      else
+        for (int n = 0; n < fill_wait_tile.size(); n++) begin
+          int tile;
+          tile = fill_wait_tile[n];
+          if (fill_wait_ready[n] <= cycle && !hold_fills[tile[2:0]]) begin
+            start_fill(tile, fill_wait_requested[n], '0, 1'b0);
+            fill_wait_tile.delete(n);
+            fill_wait_ready.delete(n);
+            fill_wait_requested.delete(n);
+            break;
+          end
+        end
+    end
+
+    if (fill_active) begin
+      l2_fill_valid <= 1'b1;
+      l2_fill_data <= fill_beats[fill_count];
+      l2_fill_last <= fill_count == fill_total - 1;
+      fill_count++;
+      if (fill_count == fill_total) begin
+        fill_active = 1'b0;
+        fills_sent++;
+        if (fill_requested) begin
+          int key;
+          key = shadow_key(fill_tile);
+          shadow_tile[key] = fill_tile;
+          shadow_raw[key] = fill_raw;
+          shadow_epoch[key] = flush_running ? -1 : flush_epoch;
+          miss_open[fill_tile[2:0]] = 1'b0;
+        end
+      end
+    end
+    else begin
+      l2_fill_valid <= 1'b0;
+      l2_fill_last <= 1'b0;
+      l2_fill_data <= {8{random32()}};
+    end
+  endfunction
+
+  // CORE-CLOCK MONITORS AND DRIVERS
+
+  logic       rst_previous = 1'b0;
+  longint     rst_fall_cycle = 0;
+  longint     rst_rise_cycle = 0;
+  logic       link_seen = 1'b0;
+  logic       enable_requested = 1'b0;
+  logic       core_held = 1'b0;
+
+  wire [1:0]  input_ready = {smp1_ready, smp0_ready};
+  wire [1:0]  input_taken = input_ready & smp_valid & {2{checks_on}};
+  wire [1:0]  result_taken = {res1_valid, res0_valid} & res_ready & {2{checks_on}};
+  wire [63:0] result_data [2];
+
+  assign result_data[0] = res0_data;
+  assign result_data[1] = res1_data;
+
+  // The blocks below read only the pins and their own state, so their order
+  // at an edge does not matter. A temporary that carried acceptance to the
+  // input driver within one block was lost at build (seen with Verilator
+  // 5.046), and the bench then offered one block twice.
+  always @(posedge clk) begin
+    rst_previous <= rst_n;
+
+    // Reset and ready rules
+    if (checks_on && core_held && !rst_n) begin
+      if (input_ready != 0)
+        fail("smpN_ready high during a core reset");
+      if ({res1_valid, res0_valid} != 0)
+        fail("resN_valid high during a core reset");
+      if (l2_link_active)
+        fail("l2_link_active high during a core reset");
+    end
+    if (checks_on && !enable_requested && input_ready != 0)
+      fail("smpN_ready high while CTRL.enable is clear");
+    if (checks_on && !l2_link_active && rst_previous && input_ready != 0)
+      fail("smpN_ready high before the partitions are ready");
+    if (l2_link_active && !link_seen) begin
+      if (checks_on && cycle - rst_rise_cycle < 256)
+        fail($sformatf("l2_link_active rose %0d cycles after the core reset, before tag invalidation", cycle - rst_rise_cycle));
+    end
+    link_seen = l2_link_active;
+
+    // Acceptance, input 0 first
+    if (input_taken[0])
+      accept_block(0, smp_data[0]);
+    if (input_taken[1])
+      accept_block(1, smp_data[1]);
+
+    // Results, in acceptance order where both ports carry one tile
+    if (result_taken == 2'b11 && result_data[0][51:32] == result_data[1][51:32]
+        && block_seq[result_data[1][31:16]] < block_seq[result_data[0][31:16]]) begin
+      take_result(1, result_data[1]);
+      take_result(0, result_data[0]);
+    end
+    else begin
+      if (result_taken[0])
+        take_result(0, result_data[0]);
+      if (result_taken[1])
+        take_result(1, result_data[1]);
+    end
+
+    l2_edge();
+
+    if (checks_on && outstanding > 0 && cycle - last_progress > 4000 && !finished) begin
+      fail($sformatf("no progress for 4000 cycles with %0d blocks outstanding", outstanding));
+      finish_run();
+    end
+  end
+
+  // Inputs hold a block until it is taken.
+  for (genvar n = 0; n < 2; n++) begin : input_driver
+    always @(posedge clk)
+      if (!smp_valid[n] || input_taken[n]) begin
+        if (input_queue[n].size() > 0 && !input_hold[n] && !chance(input_gap_percent)) begin
+          smp_valid[n] <= 1'b1;
+          smp_data[n] <= block_data[input_queue[n].pop_front()];
+        end
+        else
+          smp_valid[n] <= 1'b0;
+      end
+
+    always @(posedge clk)
+      res_ready[n] <= !ready_stall[n] && chance(ready_percent[n]);
+  end
+
+  // AHB MASTER
+
+  logic ahb_busy = 1'b0;
+
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output logic error,
+                            output logic aborted);
+    int waited;
+    logic error_first;
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1'b1;
+    aborted = 1'b0;
+    error_first = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    waited = 0;
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    do begin
+      @(posedge hclk);
+      waited++;
+      aborted = !hresetn;
+    end while (!ahb_hreadyout && !aborted && waited < 4000);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= wdata;
+    if (!aborted)
+      do begin
+        @(posedge hclk);
+        waited++;
+        aborted = !hresetn;
+        if (ahb_hresp && !ahb_hreadyout)
+          error_first = 1'b1;
+      end while (!ahb_hreadyout && !aborted && waited < 4000);
+    if (waited >= 4000)
+      fail($sformatf("AHB access to %03h does not complete", address));
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (!aborted && error && !error_first)
+      fail($sformatf("AHB ERROR at %03h without its first cycle", address));
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    logic aborted;
+    ahb_access(1'b1, address, wdata, 3'd2, rdata, error, aborted);
+    if (error)
+      fail($sformatf("AHB write of %03h ended with ERROR", address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    logic error;
+    logic aborted;
+    ahb_access(1'b0, address, 32'd0, 3'd2, rdata, error, aborted);
+    if (error)
+      fail($sformatf("AHB read of %03h ended with ERROR", address));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] rdata;
+    ahb_read(address, rdata);
+    if ((rdata & mask) != (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h", address, rdata, value & mask));
+  endtask
+
+  task automatic set_enable(input logic enable);
+    if (enable)
+      enable_requested = 1'b1;
+    ahb_write(REG_CTRL, {31'd0, enable});
+    if (!enable)
+      enable_requested = 1'b0;
+  endtask
+
+  task automatic stage_slot(input slot_t slot);
+    ahb_write(REG_STAGE_DEPTH, slot.depth_reg);
+    ahb_write(REG_STAGE_FRONT, slot.front);
+    ahb_write(REG_STAGE_FRONT_OPS, slot.front_ops);
+    ahb_write(REG_STAGE_BACK, slot.back);
+    ahb_write(REG_STAGE_BACK_OPS, slot.back_ops);
+    staged = slot;
+  endtask
+
+  task automatic open_commit(input int slot);
+    commit_id++;
+    commit_ended[commit_id] = 64'h7FFFFFFFFFFFFFFF;
+    commit_slot = slot;
+    commit_old = slot_now[slot];
+    commit_new = staged;
+    commit_running = 1'b1;
+    foreach (recent_tags[n]) begin
+      int tag;
+      tag = recent_tags[n];
+      if (block_status[tag] == ACCEPTED && block_cycle[tag] + 3 >= cycle && block_slot(block_data[tag]) == slot
+          && block_commit[tag] < 0) begin
+        block_new[tag] = resolve(commit_new, block_facing(block_data[tag]));
+        block_commit[tag] = commit_id;
+      end
+    end
+  endtask
+
+  task automatic close_commit(input logic applied);
+    commit_end = cycle;
+    commit_ended[commit_id] = cycle;
+    commit_running = 1'b0;
+    slot_now[commit_slot] = applied ? commit_new : commit_old;
+  endtask
+
+  task automatic commit_slot_state(input int slot, input slot_t value);
+    stage_slot(value);
+    open_commit(slot);
+    ahb_write(REG_COMMIT, slot);
+    close_commit(1'b1);
+  endtask
+
+  // TAP MASTER
+
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tck);
+    tap_tms <= tms;
+    tap_tdi <= tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic tdo;
+    repeat (count)
+      tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_logic_reset();
+    logic tdo;
+    repeat (5)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle through Shift-IR and back.
+  task automatic tap_instruction(input logic [3:0] code);
+    logic tdo;
+    logic [63:0] captured;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_shift(4, {60'd0, code}, captured);
+    if (captured[3:0] != 4'b0001)
+      fail($sformatf("Capture-IR shifted out %04b", captured[3:0]));
+  endtask
+
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_shift(length, data_in, data_out);
+  endtask
+
+  // TAP state mirror: tdo must be 0 outside the shift states.
+  localparam int TAP_RESET = 0;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_SHIFT_IR = 11;
+  int   tap_state = TAP_RESET;
+  logic tap_checks_on = 1'b0;
+
+  function automatic int tap_next(int state, logic tms);
+    case (state)
+      0: return tms ? 0 : 1;
+      1: return tms ? 2 : 1;
+      2: return tms ? 9 : 3;
+      3: return tms ? 5 : 4;
+      4: return tms ? 5 : 4;
+      5: return tms ? 8 : 6;
+      6: return tms ? 7 : 6;
+      7: return tms ? 8 : 4;
+      8: return tms ? 2 : 1;
+      9: return tms ? 0 : 10;
+      10: return tms ? 12 : 11;
+      11: return tms ? 12 : 11;
+      12: return tms ? 15 : 13;
+      13: return tms ? 14 : 13;
+      14: return tms ? 15 : 11;
+      default: return tms ? 2 : 1;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge tap_trst_n)
+    if (!tap_trst_n)
+      tap_state <= TAP_RESET;
+    else begin
+      if (tap_checks_on && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tap_tdo !== 1'b0)
+        fail($sformatf("tap_tdo is %b outside the shift states (state %0d)", tap_tdo, tap_state));
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+
+  task automatic tap_expect_idcode();
+    logic [63:0] value;
+    tap_data(32, 64'd0, value);
+    if (value[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h", value[31:0]));
+  endtask
+
+  // The shift also updates the register, so a read writes back the value
+  // that the caller expects to find.
+  task automatic tap_scan_config(input logic write_value, output logic captured);
+    logic [63:0] value;
+    tap_instruction(IR_SCAN_CONFIG);
+    tap_data(1, {63'd0, write_value}, value);
+    captured = value[0];
+  endtask
+
+  task automatic tap_mbist_status(output logic [35:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(36, 64'd0, value);
+    status = value[35:0];
+  endtask
+
+  // SEQUENCES
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_link();
+    int waited;
+    waited = 0;
+    while (!l2_link_active && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!l2_link_active)
+      fail("l2_link_active does not rise after a core reset");
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while ((input_queue[0].size() > 0 || input_queue[1].size() > 0 || smp_valid != 0 || outstanding > 0)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic does not drain: %0d blocks queued, %0d outstanding",
+                     input_queue[0].size() + input_queue[1].size(), outstanding));
+  endtask
+
+  task automatic wait_link_idle();
+    int waited;
+    waited = 0;
+    while ((message_active || fill_active || fill_wait_tile.size() > 0 || miss_open != 0) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail("the L2 link does not go idle");
+  endtask
+
+  // The unit must show the reset at its ports by the edge at which
+  // l2_link_active is first seen low, the fourth after the pin. Blocks taken
+  // before then count as in flight, and are lost.
+  task automatic core_reset(input int length);
+    int link_edge;
+    int ready_edge;
+    int valid_edge;
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_cycle = cycle;
+    link_edge = 0;
+    ready_edge = 0;
+    valid_edge = 0;
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      @(posedge clk);
+      link_edge = l2_link_active ? 0 : link_edge == 0 ? edge_count : link_edge;
+      ready_edge = (smp0_ready || smp1_ready) ? 0 : ready_edge == 0 ? edge_count : ready_edge;
+      valid_edge = (res0_valid || res1_valid) ? 0 : valid_edge == 0 ? edge_count : valid_edge;
+    end
+    $display("core reset at cycle %0d: l2_link_active low from edge %0d, smpN_ready from edge %0d, resN_valid from edge %0d",
+             rst_fall_cycle, link_edge, ready_edge, valid_edge);
+    if (link_edge != 4)
+      fail($sformatf("l2_link_active first low at edge %0d after rst_n fell, not after the third edge", link_edge));
+    if (ready_edge == 0 || ready_edge > link_edge)
+      fail($sformatf("smpN_ready still high at edge %0d after rst_n fell, after l2_link_active fell", ready_edge - 1));
+    if (valid_edge == 0 || valid_edge > link_edge)
+      fail($sformatf("resN_valid still high at edge %0d after rst_n fell, after l2_link_active fell", valid_edge - 1));
+    #0.01;
+    core_reset_model();
+    enable_requested = 1'b0;
+    core_held = 1'b1;
+    for (int s = 0; s < 8; s++)
+      slot_now[s] = '0;
+    repeat (length - 8)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_held = 1'b0;
+    rst_rise_cycle = cycle;
+  endtask
+
+  task automatic flush_unit(input logic wait_idle);
+    logic [31:0] value;
+    int polls;
+    flush_epoch++;
+    flush_running = 1'b1;
+    ahb_write(REG_CTRL, {30'd0, 1'b1, enable_requested});
+    polls = 0;
+    do begin
+      ahb_read(REG_CTRL, value);
+      polls++;
+    end while (value[1] && polls < 400);
+    if (value[1])
+      fail("CTRL.flush does not clear");
+    flush_running = 1'b0;
+    if (wait_idle)
+      wait_link_idle();
+  endtask
+
+  // tap_trst_n falls after time zero, so that the TAP sees its edge.
+  task automatic bring_up();
+    checks_on = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #0.1;
+    tap_trst_n = 1'b0;
+    repeat (10)
+      @(posedge hclk);
+    hresetn = 1'b1;
+    repeat (16)
+      @(posedge clk);
+    checks_on = 1'b1;
+    tap_checks_on = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+    repeat (8)
+      @(posedge tck);
+    tap_trst_n = 1'b1;
+    wait_link();
+  endtask
+
+  task automatic check_counters();
+    ahb_expect(REG_BLOCKS, blocks_since_reset, 32'hFFFFFFFF);
+    ahb_expect(REG_RESULTS, results_since_reset, 32'hFFFFFFFF);
+    ahb_expect(REG_MISSES, requests_since_reset, 32'hFFFFFFFF);
+    ahb_expect(REG_SPILLS, spills_since_reset, 32'hFFFFFFFF);
+  endtask
+
+  task automatic final_check();
+    int compared;
+    string why;
+    wait_drained(20000);
+    flush_unit(1'b1);
+    compared = 0;
+    foreach (touched[tile]) begin
+      tile_t seen;
+      seen = memory_tile(tile);
+      why = difference(seen, model_tile[tile]);
+      if (why != "")
+        fail($sformatf("tile %05h after the final flush: %s", tile, why));
+      compared++;
+    end
+    if (outstanding != 0)
+      fail($sformatf("%0d blocks without a result", outstanding));
+    for (int tag = 0; tag < next_tag; tag++)
+      if (block_status[tag] == DONE && block_forwarded[tag] && !block_forward_sent[tag])
+        fail($sformatf("tag %04h of tile %05h returned forwarded, but no forward reached the depth cache", tag,
+                       block_tile(block_data[tag])));
+    $display("blocks %0d, results %0d, requests %0d, fills %0d, evicts %0d, spills %0d, forwards %0d, tiles compared %0d",
+             accept_count, results_taken, requests_seen, fills_sent, evicts_seen, spills_seen, forwards_seen, compared);
+    finish_run();
+  endtask
+
+  // STIMULUS HELPERS
+
+  function automatic logic [15:0][23:0] plane_depths(int tile, logic [1:0] quad, int spread);
+    logic [15:0][23:0] depths;
+    tile_t state;
+    state = memory_tile(tile);
+    for (int i = 0; i < 16; i++) begin
+      longint value;
+      value = plane_at(state.z0, state.dzdx, state.dzdy, sample_x(16 * quad + i), sample_y(16 * quad + i));
+      if (spread > 0)
+        value = value + below(2 * spread + 1) - spread;
+      if (value < 0)
+        value = 0;
+      if (value > longint'(DEPTH_MAX))
+        value = DEPTH_MAX;
+      depths[i] = value[23:0];
+    end
+    return depths;
+  endfunction
+
+  function automatic tile_t raw_tile(int salt, logic [23:0] z0, logic [19:0] dzdx, logic [19:0] dzdy);
+    tile_t state;
+    state = default_tile();
+    state.z0 = z0;
+    state.dzdx = dzdx;
+    state.dzdy = dzdy;
+    for (int index = 0; index < 64; index++)
+      state.stencil[index] = 8'(17 * index + 3 * salt);
+    return state;
+  endfunction
+
+  function automatic tile_t two_value_tile(logic [7:0] value_a, logic [7:0] value_b, logic [63:0] mask);
+    tile_t state;
+    state = default_tile();
+    state.z0 = 24'h400000;
+    state.dzdx = 20'h00040;
+    state.dzdy = 20'hFFFC0;
+    for (int index = 0; index < 64; index++)
+      state.stencil[index] = mask[index] ? value_b : value_a;
+    return state;
+  endfunction
+
+  function automatic void expect_result(int tag, logic [15:0] mask, logic forwarded, string what);
+    if (block_status[tag] != DONE)
+      fail($sformatf("%s: tag %04h has no result", what, tag));
+    else if (block_mask[tag] != mask || block_forwarded[tag] != forwarded)
+      fail($sformatf("%s: tag %04h returned mask %04h forwarded %0d, expected %04h %0d", what, tag, block_mask[tag],
+                     block_forwarded[tag], mask, forwarded));
+  endfunction
+
+  function automatic logic [15:0][23:0] far_depths(logic [23:0] first);
+    logic [15:0][23:0] depths;
+    for (int i = 0; i < 16; i++)
+      depths[i] = i == 0 ? first : DEPTH_MAX;
+    return depths;
+  endfunction
+
+  // STANDARD SLOTS
+
+  localparam int NEVER = 0;
+  localparam int LESS = 1;
+  localparam int EQUAL = 2;
+  localparam int LEQUAL = 3;
+  localparam int ALWAYS = 7;
+  localparam int KEEP = 0;
+  localparam int ZERO = 1;
+  localparam int REPLACE = 2;
+  localparam int INCR_SAT = 3;
+  localparam int DECR_SAT = 4;
+  localparam int INVERT = 5;
+  localparam int INCR_WRAP = 6;
+  localparam int DECR_WRAP = 7;
+
+  function automatic slot_t increment_slot();
+    return make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, KEEP, INCR_WRAP);
+  endfunction
+
+  function automatic slot_t equal_slot(int ref_value);
+    return make_slot(1'b0, 0, 1'b0, 1'b1, EQUAL, ref_value, 8'hFF, 8'hFF, KEEP, KEEP, KEEP);
+  endfunction
+
+  function automatic slot_t replace_slot(int ref_value);
+    return make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, ref_value, 8'hFF, 8'hFF, KEEP, KEEP, REPLACE);
+  endfunction
+
+  // Every covered sample passes and is written, so one depth off the plane
+  // spills the tile.
+  function automatic slot_t spilling_slot();
+    return make_slot(1'b1, ALWAYS, 1'b1, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, KEEP, INCR_WRAP);
+  endfunction
+
+  // Counts every covered sample up by one, so a raw quadrant stays raw.
+  function automatic slot_t counting_slot();
+    return make_slot(1'b1, LESS, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, INCR_WRAP, INCR_WRAP);
+  endfunction
+
+  // One block turns a constant tile raw: passing samples count up, failing
+  // ones count down and uncovered ones keep their value.
+  function automatic slot_t raw_making_slot();
+    return make_slot(1'b1, LESS, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, DECR_WRAP, INCR_WRAP);
+  endfunction
+
+  function automatic logic [15:0][23:0] raw_making_depths(int tile, logic [1:0] quad);
+    logic [15:0][23:0] depths;
+    depths = plane_depths(tile, quad, 0);
+    for (int i = 0; i < 16; i++)
+      if (i % 3 == 0)
+        depths[i] = DEPTH_MAX;
+      else
+        depths[i] = depths[i] > 24'h10 ? depths[i] - 24'h10 : 24'h0;
+    return depths;
+  endfunction
+
+  // RUNS
+
+  function automatic int simple_block(int port, logic [19:0] tile, logic [1:0] quad, logic [2:0] slot);
+    return queue_block(port, tile, quad, 1'b0, slot, 16'hFFFF, plane_depths(tile, quad, 1024));
+  endfunction
+
+  function automatic tile_t random_tile_state(int kind);
+    tile_t state;
+    state = default_tile();
+    state.z0 = 24'h100000 + (random32() % 24'hD00000);
+    state.dzdx = 20'(int'(random32() % 4096) - 2048);
+    state.dzdy = 20'(int'(random32() % 4096) - 2048);
+    case (kind)
+      0: for (int index = 0; index < 64; index++)
+           state.stencil[index] = 8'(17 * index + random32() % 8);
+      1: for (int index = 0; index < 64; index++)
+           state.stencil[index] = random32() % 2 ? 8'd200 : 8'd3;
+      default: for (int index = 0; index < 64; index++)
+           state.stencil[index] = 8'd77;
+    endcase
+    return state;
+  endfunction
+
+  // Tiles for general traffic: kind 3 is left unsent, so L2 answers with the
+  // default tile.
+  function automatic void make_pool(ref logic [19:0] pool [$], input int per_partition, input int tags, input int first_index);
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < per_partition; n++)
+        for (int tag = 0; tag < tags; tag++) begin
+          logic [19:0] tile;
+          int kind;
+          tile = tile_address(p, first_index + n, tag);
+          kind = below(4);
+          if (kind < 3)
+            preload(tile, random_tile_state(kind));
+          pool.push_back(tile);
+        end
+  endfunction
+
+  task automatic wait_quiet(input int limit);
+    int waited;
+    waited = 0;
+    while ((smp_valid != 0 || outstanding > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic does not stop: %0d blocks outstanding", outstanding));
+  endtask
+
+  task automatic wait_queues_below(input int count);
+    while (input_queue[0].size() + input_queue[1].size() > count)
+      @(posedge clk);
+  endtask
+
+  // Sustained raw re-encoding on all eight partitions: the throughput run and
+  // the power workload (review finding 10). Each input runs in raster order,
+  // four blocks of a tile in a row (finding 4); input 1 works four tiles ahead.
+  task automatic test_workload();
+    int start_tag [2];
+    real samples;
+
+    for (int t = 0; t < 64; t++)
+      preload(tile_address(t % 8, t / 8, 1), raw_tile(t, 24'h800000, 20'h00100, 20'h00200));
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+
+    for (int pass = 0; pass < 6; pass++)
+      for (int t = 0; t < 64; t++)
+        for (int q = 0; q < 4; q++) begin
+          int tag;
+          int ahead;
+          ahead = (t + 4) % 64;
+          tag = simple_block(0, tile_address(t % 8, t / 8, 1), q, 1);
+          if (pass == 3 && t == 0 && q == 0)
+            start_tag[0] = tag;
+          tag = simple_block(1, tile_address(ahead % 8, ahead / 8, 1), q, 1);
+          if (pass == 3 && t == 0 && q == 0)
+            start_tag[1] = tag;
+        end
+    wait_drained(20000);
+
+    // Steady window of each input: from its fourth pass on. Every tile is
+    // cached after the first pass, and two more let the queues settle.
+    samples = 0.0;
+    for (int n = 0; n < 2; n++) begin
+      longint window_start;
+      longint window_end;
+      int window_blocks;
+      window_start = block_cycle[start_tag[n]];
+      window_end = window_start;
+      window_blocks = 0;
+      for (int tag = start_tag[n]; tag < next_tag; tag++)
+        if (block_input[tag] == n) begin
+          window_blocks++;
+          if (block_cycle[tag] > window_end)
+            window_end = block_cycle[tag];
+        end
+      $display("input %0d steady window: cycles %0d to %0d, %0d blocks", n, window_start, window_end, window_blocks);
+      samples += 16.0 * window_blocks / real'(window_end - window_start + 1);
+    end
+    $display("fill requests %0d", requests_seen);
+    $display("FIGURE samples_per_cycle %.3f", samples);
+  endtask
+
+  // One raw tile, blocks back to back on both inputs, quadrants alternating
+  // and repeating. Review finding 1: reads and writes of blocks issued two
+  // cycles apart never meet, so the partition keeps one block every two cycles.
+  task automatic test_partition_peak();
+    logic [19:0] tile;
+    real rate;
+
+    tile = tile_address(2, 5, 3);
+    preload(tile, raw_tile(7, 24'h300000, 20'hFFF80, 20'h00080));
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    void'(simple_block(0, tile, 0, 1));
+    wait_drained(2000);
+
+    peak_rate(tile, 1'b0, rate);
+    $display("FIGURE partition_blocks_per_cycle %.3f", rate);
+
+    // The same stream split between both inputs must keep the rate.
+    peak_rate(tile, 1'b1, rate);
+    $display("blocks per cycle with the stream on both inputs: %.3f", rate);
+    if (rate < 0.5)
+      fail($sformatf("one partition fed from both inputs takes %.3f blocks per cycle, below 0.5", rate));
+  endtask
+
+  function automatic real measured_rate(int first);
+    longint taken [$];
+    for (int tag = first; tag < next_tag; tag++)
+      taken.push_back(block_cycle[tag]);
+    taken.sort();
+    $display("blocks %0d taken from cycle %0d to %0d", taken.size(), taken[0], taken[taken.size() - 1]);
+    return real'(taken.size() - 41) / real'(taken[taken.size() - 1] - taken[40]);
+  endfunction
+
+  task automatic peak_rate(input logic [19:0] tile, input logic both, output real rate);
+    int first;
+    int quad;
+    first = next_tag;
+    quad = 0;
+    for (int n = 0; n < 240; n++) begin
+      int choice;
+      choice = below(10);
+      if (choice < 4)
+        quad = quad ^ 1;
+      else if (choice >= 8)
+        quad = below(4);
+      void'(simple_block(both ? n % 2 : 0, tile, quad, 1));
+    end
+    wait_drained(4000);
+    rate = measured_rate(first);
+  endtask
+
+  // Single blocks on an idle unit, every tile cached.
+  task automatic test_latency();
+    logic [19:0] tiles [8];
+    int worst;
+    worst = 0;
+    for (int p = 0; p < 8; p++) begin
+      tiles[p] = tile_address(p, 17 + p, 2);
+      if (p % 3 != 2)
+        preload(tiles[p], random_tile_state(p % 3));
+    end
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    for (int p = 0; p < 8; p++)
+      void'(simple_block(p % 2, tiles[p], 0, 1));
+    wait_drained(2000);
+
+    for (int n = 0; n < 48; n++) begin
+      int tag;
+      int latency;
+      tag = simple_block(n % 2, tiles[(3 * n) % 8], n % 4, (n % 5 == 0) ? 0 : 1);
+      wait_drained(500);
+      latency = int'(block_result_cycle[tag] - block_cycle[tag]);
+      if (latency > worst)
+        worst = latency;
+      wait_cycles(3 + n % 4);
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 17)
+      fail($sformatf("latency %0d cycles, over the 17 allowed", worst));
+  endtask
+
+  // RANDOM TRAFFIC
+
+  logic [19:0] random_pool [$];
+  int          exhaustion_tiles [$];
+  int          exhaustion_next = 0;
+  logic        exhaustion_on = 1'b0;
+  logic [19:0] last_tile [2];
+  logic [1:0]  last_quad [2];
+  logic        stalls_running = 1'b0;
+
+  function automatic void queue_random(int count);
+    for (int k = 0; k < count; k++) begin
+      int port;
+      int weight;
+      logic [19:0] tile;
+      logic [1:0] quad;
+      logic [2:0] slot;
+      logic [15:0] coverage;
+      logic [15:0][23:0] depths;
+      port = below(2);
+      if (exhaustion_on && exhaustion_next < exhaustion_tiles.size() && k % 4 == 0) begin
+        tile = exhaustion_tiles[exhaustion_next];
+        exhaustion_next++;
+        void'(queue_block(port, tile, 2'd0, 1'b0, 3'd7, ~16'h0024, raw_making_depths(tile, 2'd0)));
+        continue;
+      end
+      if (chance(50)) begin
+        tile = last_tile[port];
+        quad = last_quad[port] + 1;
+      end
+      else begin
+        tile = random_pool[below(random_pool.size())];
+        quad = below(4);
+      end
+      last_tile[port] = tile;
+      last_quad[port] = quad;
+      weight = below(100);
+      slot = weight < 30 ? 1 : weight < 45 ? 2 : weight < 55 ? 3 : weight < 58 ? 4 : weight < 72 ? 5 : weight < 86 ? 6 : 0;
+      coverage = chance(70) ? 16'hFFFF : 16'(random32());
+      depths = plane_depths(tile, quad, slot == 3 ? 0 : slot == 4 ? 8192 : 2048);
+      void'(queue_block(port, tile, quad, random32() % 2, slot, coverage, depths));
+    end
+  endfunction
+
+  task automatic random_stalls();
+    while (stalls_running) begin
+      int port;
+      wait_cycles(40 + below(160));
+      port = below(2);
+      ready_stall[port] = 1'b1;
+      wait_cycles(16 + below(48));
+      ready_stall[port] = 1'b0;
+    end
+  endtask
+
+  function automatic slot_t random_slot_no_write();
+    slot_t slot;
+    slot = random_slot();
+    slot.depth_reg[4] = 1'b0;
+    return slot;
+  endfunction
+
+  // Mixed traffic over conflicting tiles: misses, evictions, spills and
+  // forwards, backpressure on both result ports (review finding 5), withheld
+  // credits, a flush under traffic, and more than 128 tiles of partition 7
+  // turned raw (finding 6).
+  task automatic test_random();
+    fill_delay_min = 2;
+    fill_delay_max = 24;
+    credit_withhold_percent = 2;
+    randomize_fill_fields = 1'b1;
+    input_gap_percent = 10;
+    ready_percent[0] = 75;
+    ready_percent[1] = 75;
+
+    make_pool(random_pool, 4, 3, 0);
+    for (int n = 0; n < 135; n++)
+      exhaustion_tiles.push_back(tile_address(7, 64 + n, 6));
+    for (int n = 0; n < 2; n++) begin
+      last_tile[n] = random_pool[0];
+      last_quad[n] = 0;
+    end
+
+    commit_slot_state(1, counting_slot());
+    commit_slot_state(2, make_slot(1'b1, LEQUAL, 1'b0, 1'b1, EQUAL, below(4), 8'h03, 8'hFF, ZERO, INVERT, REPLACE));
+    commit_slot_state(3, make_slot(1'b1, LEQUAL, 1'b1, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, DECR_SAT, INCR_SAT));
+    commit_slot_state(4, make_slot(1'b1, LESS, 1'b1, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, KEEP, INCR_WRAP));
+    commit_slot_state(5, random_slot_no_write());
+    commit_slot_state(6, random_slot_no_write());
+    commit_slot_state(7, raw_making_slot());
+    set_enable(1'b1);
+
+    stalls_running = 1'b1;
+    fork
+      random_stalls();
+    join_none
+
+    queue_random(800);
+    wait_queues_below(200);
+    flush_unit(1'b0);
+
+    // Partition 7 takes its raw tiles only after the flush, so that more
+    // than 128 of them are cached at once.
+    exhaustion_on = 1'b1;
+    queue_random(800);
+    wait_queues_below(100);
+
+    // New draw state at an exact boundary: the older blocks finish first.
+    input_hold[0] = 1'b1;
+    input_hold[1] = 1'b1;
+    wait_quiet(8000);
+    commit_slot_state(5, random_slot_no_write());
+    commit_slot_state(6, random_slot_no_write());
+    wait_cycles(4);
+    input_hold[0] = 1'b0;
+    input_hold[1] = 1'b0;
+
+    queue_random(500);
+    while (exhaustion_next < exhaustion_tiles.size()) begin
+      wait_queues_below(100);
+      queue_random(100);
+    end
+    wait_drained(20000);
+    stalls_running = 1'b0;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    credit_withhold_percent = 0;
+    wait_cycles(300);
+  endtask
+
+  // RESETS
+
+  // Core reset in mid-traffic with dirty raw tiles cached, which must be
+  // fetched again, and review finding 7: results in flight are lost, the link
+  // drops, credits restart at zero, core-side AHB accesses end with ERROR.
+  task automatic test_reset_core();
+    logic [19:0] dirty [6];
+    logic [19:0] pool [$];
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    longint results_before;
+
+    for (int n = 0; n < 6; n++) begin
+      dirty[n] = tile_address(n, 30 + n, 4);
+      preload(dirty[n], raw_tile(40 + n, 24'h500000, 20'h00010, 20'hFFFF0));
+    end
+    make_pool(pool, 3, 1, 100);
+    for (int n = 0; n < 6; n++)
+      pool.push_back(dirty[n]);
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+
+    for (int n = 0; n < 6; n++)
+      for (int q = 0; q < 4; q++)
+        void'(simple_block(n % 2, dirty[n], q, 1));
+    wait_drained(2000);
+
+    ready_percent[0] = 60;
+    ready_percent[1] = 60;
+    for (int n = 0; n < 500; n++)
+      void'(simple_block(below(2), pool[below(pool.size())], below(4), 1));
+    wait_cycles(150);
+    if (outstanding == 0)
+      fail("no blocks in flight when the core reset starts");
+
+    fork
+      core_reset(80);
+      begin
+        wait_cycles(16);
+        ahb_access(1'b0, REG_STATUS, 32'd0, 3'd2, value, error, aborted);
+        if (error || !value[0])
+          fail($sformatf("STATUS reads %08h (error %0d) during a core reset", value, error));
+        ahb_access(1'b0, REG_BLOCKS, 32'd0, 3'd2, value, error, aborted);
+        if (!error)
+          fail("core-side read during a core reset did not end with ERROR");
+        ahb_access(1'b1, REG_CTRL, 32'd1, 3'd2, value, error, aborted);
+        if (!error)
+          fail("core-side write during a core reset did not end with ERROR");
+      end
+    join
+    requested_since_reset.delete();
+
+    // First cycle after the reset: both inputs still offer blocks, and a
+    // core-side read starts. It may end with ERROR while the synchronizer
+    // still holds the core in reset, but must complete.
+    ahb_access(1'b0, REG_BLOCKS, 32'd0, 3'd2, value, error, aborted);
+    if (!error && value != 0)
+      fail($sformatf("BLOCKS reads %0d right after a core reset", value));
+    if (smp_valid != 2'b11)
+      fail("inputs were not offering blocks when the core reset ended");
+    wait_link();
+
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    for (int n = 0; n < 6; n++)
+      void'(simple_block(n % 2, dirty[n], 1, 1));
+    wait_drained(20000);
+    for (int n = 0; n < 6; n++)
+      if (!requested_since_reset.exists(dirty[n]))
+        fail($sformatf("tile %05h was not fetched again after the core reset", dirty[n]));
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    wait_cycles(20);
+    check_counters();
+  endtask
+
+  // AHB reset in mid-traffic, during the handshake of a COMMIT, which must
+  // land whole or not at all. The core keeps running meanwhile.
+  task automatic test_reset_ahb();
+    logic [19:0] pool [$];
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    int results_before;
+    logic applied;
+
+    make_pool(pool, 2, 1, 120);
+    commit_slot_state(1, counting_slot());
+    commit_slot_state(3, make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, INCR_WRAP, INCR_WRAP));
+    set_enable(1'b1);
+    ready_percent[0] = 85;
+    ready_percent[1] = 85;
+    for (int n = 0; n < 900; n++)
+      void'(queue_block(below(2), pool[below(pool.size())], below(4), random32() % 2, chance(50) ? 3 : 1,
+                        16'hFFFF, plane_depths(pool[0], 0, 0)));
+    wait_cycles(120);
+
+    stage_slot(make_slot(1'b0, 0, 1'b0, 1'b1, NEVER, 0, 8'hFF, 8'h0F, DECR_WRAP, KEEP, KEEP));
+    open_commit(3);
+    fork
+      ahb_access(1'b1, REG_COMMIT, 32'd3, 3'd2, value, error, aborted);
+      begin
+        int waited;
+        waited = 0;
+        @(posedge hclk);
+        while (!(ahb_htrans == 2'b00 && !ahb_hreadyout) && waited < 40) begin
+          @(posedge hclk);
+          waited++;
+        end
+        if (waited >= 40)
+          $display("NOTE the COMMIT completed before hresetn could meet its handshake");
+        @(negedge hclk);
+        hresetn = 1'b0;
+        results_before = results_taken;
+        repeat (10)
+          @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    if (!aborted)
+      $display("NOTE the COMMIT transfer completed before hresetn");
+
+    // First cycle after the reset
+    ahb_access(1'b0, REG_ID, 32'd0, 3'd2, value, error, aborted);
+    if (error || value != ID_VALUE)
+      fail($sformatf("ID reads %08h (error %0d) in the first cycle after hresetn", value, error));
+    if (results_taken == results_before)
+      fail("no results while hresetn was low");
+    ahb_expect(REG_STATUS, 32'd0, 32'h1);
+    ahb_expect(REG_STAGE_DEPTH, 32'd0, 32'hFFFFFFFF);
+    ahb_expect(REG_STAGE_FRONT, 32'd0, 32'hFFFFFFFF);
+    ahb_read(REG_BLOCKS, value);
+
+    wait_drained(20000);
+    applied = commit_first_new.exists(commit_id);
+    $display("the COMMIT cut by hresetn was %s", applied ? "applied" : "dropped");
+    close_commit(applied);
+
+    commit_slot_state(5, counting_slot());
+    for (int n = 0; n < 40; n++)
+      void'(simple_block(below(2), pool[below(pool.size())], below(4), 5));
+    wait_drained(4000);
+  endtask
+
+  // TAP reset in mid-traffic with tck running, then with tck stopped.
+  task automatic test_reset_tap();
+    logic [19:0] pool [$];
+    logic captured;
+    int results_before;
+
+    make_pool(pool, 2, 1, 140);
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    ready_percent[0] = 90;
+    ready_percent[1] = 90;
+    for (int n = 0; n < 1200; n++)
+      void'(simple_block(below(2), pool[below(pool.size())], below(4), 1));
+
+    tap_logic_reset();
+    tap_scan_config(1'b1, captured);
+    if (captured)
+      fail("scan configuration not parallel after the first TAP reset");
+    repeat (20) begin
+      @(posedge clk);
+      if (scan_out[103:8] != 0)
+        fail("scan_out[103:8] not held at 0 in the concatenated configuration");
+    end
+    tap_instruction(IR_BYPASS);
+
+    results_before = results_taken;
+    @(posedge tck);
+    #2.0;
+    tap_trst_n = 1'b0;
+    repeat (8)
+      @(posedge tck);
+    #1.0;
+    tap_trst_n = 1'b1;
+    // First cycle after the reset: leave Test-Logic-Reset and read IDCODE.
+    tap_idle(1);
+    tap_expect_idcode();
+    tap_scan_config(1'b0, captured);
+    if (captured)
+      fail("scan configuration not parallel after tap_trst_n");
+
+    // tap_trst_n with tck stopped
+    tap_scan_config(1'b1, captured);
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tck_running = 1'b0;
+    #45.0;
+    tap_trst_n = 1'b0;
+    #200.0;
+    tap_trst_n = 1'b1;
+    #30.0;
+    tck_running = 1'b1;
+    tap_idle(1);
+    tap_expect_idcode();
+    tap_scan_config(1'b0, captured);
+    if (captured)
+      fail("scan configuration not parallel after tap_trst_n with tck stopped");
+    if (results_taken == results_before)
+      fail("no results during the TAP resets");
+    wait_drained(20000);
+  endtask
+
+  // DRAW STATE
+
+  // Commits during traffic (review finding 8). Each pair of contents gives
+  // different masks, so every block in a window shows which slot it saw.
+  task automatic test_commit();
+    logic [19:0] pool [$];
+    slot_t versions [4];
+    int landed;
+
+    versions[0] = make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, INCR_WRAP, INCR_WRAP);
+    versions[1] = make_slot(1'b0, 0, 1'b0, 1'b1, NEVER, 0, 8'hFF, 8'h0F, DECR_WRAP, KEEP, KEEP);
+    versions[2] = make_slot(1'b0, 0, 1'b0, 1'b1, EQUAL, 0, 8'h00, 8'hFF, KEEP, KEEP, INVERT);
+    versions[3] = make_slot(1'b0, 0, 1'b0, 1'b1, NEVER, 0, 8'hFF, 8'hF0, ZERO, KEEP, KEEP);
+    versions[2].back = versions[2].front;
+    make_pool(pool, 3, 1, 160);
+    commit_slot_state(2, versions[0]);
+    commit_slot_state(5, versions[2]);
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    ready_percent[0] = 90;
+    ready_percent[1] = 90;
+    for (int n = 0; n < 1500; n++) begin
+      int weight;
+      weight = below(10);
+      void'(queue_block(below(2), pool[below(pool.size())], below(4), random32() % 2,
+                        weight < 6 ? 2 : weight < 9 ? 5 : 1, 16'hFFFF, plane_depths(pool[0], 0, 0) + 24'(4)));
+    end
+    wait_cycles(60);
+    for (int n = 0; n < 12; n++) begin
+      if (n % 3 == 2)
+        commit_slot_state(5, versions[(n / 3) % 2 == 0 ? 3 : 2]);
+      else
+        commit_slot_state(2, versions[(n / 3 + n) % 2 == 0 ? 1 : 0]);
+      wait_cycles(20 + below(60));
+    end
+    wait_drained(20000);
+    landed = 0;
+    for (int id = 1; id <= commit_id; id++)
+      if (commit_first_new.exists(id))
+        landed++;
+    $display("commits %0d, seen landing in traffic %0d", commit_id, landed);
+  endtask
+
+  // MEMORY TEST
+
+  // TAP instructions, a BIST start refused during traffic (review finding 8),
+  // then a full run on the idle core and a core reset after it.
+  task automatic test_mbist();
+    logic [19:0] pool [$];
+    logic [63:0] value;
+    logic [35:0] status;
+    logic captured;
+    int polls;
+
+    tap_logic_reset();
+    tap_expect_idcode();
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_data(16, 64'hA5C3, value);
+    if (value[15:0] != 16'h4B86)
+      fail($sformatf("BYPASS shifted out %04h", value[15:0]));
+    tap_instruction(4'b1010);
+    tap_data(8, 64'h81, value);
+    if (value[7:0] != 8'h02)
+      fail($sformatf("unassigned instruction shifted out %02h, not as BYPASS", value[7:0]));
+
+    tap_scan_config(1'b1, captured);
+    if (captured)
+      fail("scan configuration not parallel after reset");
+    repeat (20) begin
+      @(posedge clk);
+      if (scan_out[103:8] != 0)
+        fail("scan_out[103:8] not held at 0 in the concatenated configuration");
+    end
+    tap_scan_config(1'b0, captured);
+    if (!captured)
+      fail("SCAN_CONFIG does not read back 1");
+    tap_scan_config(1'b0, captured);
+    if (captured)
+      fail("SCAN_CONFIG does not read back 0");
+
+    make_pool(pool, 2, 1, 180);
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    for (int n = 0; n < 400; n++)
+      void'(simple_block(below(2), pool[below(pool.size())], below(4), 1));
+    wait_cycles(40);
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'd1, value);
+    tap_mbist_status(status);
+    if (!status[2])
+      fail($sformatf("MBIST start during traffic not refused, status %09h", status));
+    if (status[3])
+      fail("MBIST busy after a refused start");
+
+    wait_drained(20000);
+    flush_unit(1'b1);
+    set_enable(1'b0);
+    wait_link_idle();
+    wait_cycles(30);
+    ahb_expect(REG_STATUS, 32'h4, 32'h6);
+
+    // tap_trst_n during the run leaves it to finish.
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'd1, value);
+    tap_mbist_status(status);
+    if (!status[3])
+      fail($sformatf("MBIST not busy after a start on the idle core, status %09h", status));
+    @(negedge tck);
+    tap_trst_n = 1'b0;
+    repeat (8)
+      @(posedge tck);
+    #1.0;
+    tap_trst_n = 1'b1;
+    tap_idle(1);
+    polls = 0;
+    do begin
+      tap_idle(20);
+      tap_mbist_status(status);
+      polls++;
+    end while (!status[0] && polls < 30);
+    $display("MBIST status %09h after %0d polls, cycle %0d", status, polls, cycle);
+    if (!status[0])
+      fail("MBIST run does not finish");
+    if (!status[1] || status[35:4] != 0)
+      fail($sformatf("MBIST run fails, map %08h", status[35:4]));
+    if (status[2] || status[3])
+      fail($sformatf("MBIST status %09h after a run", status));
+
+    core_reset(20);
+    requested_since_reset.delete();
+    wait_link();
+    tap_mbist_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST status %09h after a core reset", status));
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    for (int n = 0; n < 60; n++)
+      void'(simple_block(below(2), pool[below(pool.size())], below(4), 1));
+    wait_drained(8000);
+  endtask
+
+  // DIRECTED: PIPELINE
+
+  task automatic test_pipeline();
+    logic [19:0] tile;
+    logic [19:0] other;
+    logic [19:0] missing;
+    logic [15:0][23:0] depths;
+    tile_t state;
+    int tag_b;
+    int tag_c;
+    int waited;
+    logic found;
+
+    commit_slot_state(1, counting_slot());
+    commit_slot_state(6, make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 9, 8'hFF, 8'hFF, KEEP, REPLACE, REPLACE));
+    commit_slot_state(7, make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, INCR_SAT, INCR_SAT));
+    set_enable(1'b1);
+
+    // Review finding 1: one raw tile at issue spacings of two to five cycles
+    tile = tile_address(0, 60, 0);
+    preload(tile, raw_tile(60, 24'h200000, 20'h00100, 20'h00100));
+    for (int gap = 2; gap <= 5; gap++)
+      for (int n = 0; n < 8; n++) begin
+        void'(simple_block(0, tile, n % 4, 1));
+        wait_cycles(gap);
+      end
+    wait_drained(4000);
+
+    // Review finding 2: A (q0), B (q1), C (q0) back to back with INCR_SAT on
+    // values close to 255, first on one input, then alternating inputs.
+    tile = tile_address(1, 61, 0);
+    state = raw_tile(61, 24'h200000, 20'h00000, 20'h00000);
+    for (int i = 0; i < 16; i++)
+      state.stencil[i] = 8'(250 + i % 6 - (i / 6));
+    preload(tile, state);
+    void'(simple_block(0, tile, 3, 0));
+    wait_drained(2000);
+    for (int round = 0; round < 4; round++) begin
+      void'(simple_block(0, tile, 0, 7));
+      void'(simple_block(round < 2 ? 0 : 1, tile, 1, 7));
+      void'(simple_block(0, tile, 0, 7));
+      wait_drained(2000);
+    end
+
+    // Review finding 3: two overlapping depth-writing triangles on a planar
+    // tile; the first breaks the plane, the blocks behind it become forwards.
+    commit_slot_state(7, make_slot(1'b1, LESS, 1'b1, 1'b1, ALWAYS, 0, 8'hFF, 8'hFF, KEEP, KEEP, INCR_WRAP));
+    tile = tile_address(2, 62, 0);
+    state = two_value_tile(5, 6, 64'h00FF_0F0F_3333_5555);
+    preload(tile, state);
+    void'(simple_block(0, tile, 0, 0));
+    wait_drained(2000);
+    depths = plane_depths(tile, 0, 0);
+    for (int i = 0; i < 16; i++)
+      depths[i] = depths[i] - 24'h100;
+    void'(queue_block(0, tile, 0, 1'b0, 7, 16'b0001_0011_0111_1111, depths));
+    for (int i = 0; i < 16; i++)
+      depths[i] = depths[i] - 24'h80;
+    void'(queue_block(0, tile, 0, 1'b0, 7, 16'b1111_1110_1100_1000, depths));
+    void'(queue_block(0, tile, 1, 1'b0, 7, 16'hFFFF, plane_depths(tile, 1, 512)));
+    void'(queue_block(0, tile, 2, 1'b0, 1, 16'hFFFF, plane_depths(tile, 2, 0)));
+    wait_drained(2000);
+    void'(queue_block(1, tile, 0, 1'b0, 7, 16'hFFFF, depths));
+    void'(queue_block(0, tile, 3, 1'b1, 1, 16'h0F0F, depths));
+    // A depth write that lands exactly on the plane keeps the tile here.
+    other = tile_address(3, 62, 0);
+    preload(other, two_value_tile(5, 6, 64'h1234_5678_9ABC_DEF0));
+    commit_slot_state(4, make_slot(1'b1, ALWAYS, 1'b1, 1'b0, 0, 0, 0, 0, 0, 0, 0));
+    for (int q = 0; q < 4; q++)
+      void'(queue_block(1, other, q, 1'b0, 4, 16'hFFFF, plane_depths(other, q, 0)));
+    wait_drained(2000);
+    if (spills_seen != 1)
+      fail($sformatf("%0d depth spills, expected one", spills_seen));
+
+    // Review finding 4: the four quadrants of a missing tile in four cycles,
+    // and more blocks for the partition while the miss is open.
+    fill_delay_min = 40;
+    fill_delay_max = 40;
+    tile = tile_address(4, 63, 0);
+    other = tile_address(4, 64, 0);
+    for (int q = 0; q < 4; q++)
+      void'(simple_block(0, tile, q, 1));
+    for (int n = 0; n < 8; n++)
+      void'(simple_block(n % 2, n < 4 ? tile : other, n % 4, 1));
+    wait_drained(4000);
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+
+    // Review finding 5: result port 0 stalled while port 1 runs; results of
+    // one tile on both ports must keep their order.
+    tile = tile_address(1, 65, 0);
+    preload(tile, raw_tile(65, 24'h300000, 20'h00020, 20'h00020));
+    other = tile_address(2, 65, 0);
+    void'(simple_block(0, tile, 0, 1));
+    void'(simple_block(1, other, 0, 1));
+    wait_drained(2000);
+    ready_stall[0] = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      void'(simple_block(0, n % 3 == 0 ? tile : tile_address(n % 8, 66, 0), n % 4, 1));
+      void'(simple_block(1, n % 2 == 0 ? tile : other, n % 4, 1));
+    end
+    waited = results_taken;
+    wait_cycles(80);
+    if (results_taken == waited)
+      fail("no results left on port 1 while port 0 was stalled");
+    ready_stall[0] = 1'b0;
+    wait_drained(4000);
+
+    // Partition 3 without credit. Input 0 takes A for partition 3,
+    // then B for tile T of partition 5; input 1 then takes C for T. T must end
+    // as if B came before C.
+    tile = tile_address(5, 67, 0);
+    preload(tile, two_value_tile(1, 2, 64'hF0F0_0F0F_FF00_00FF));
+    missing = tile_address(3, 67, 0);
+    void'(simple_block(0, tile, 0, 1));
+    wait_drained(2000);
+    hold_fills[3] = 1'b1;
+    found = 1'b0;
+    for (int n = 0; n < 10 && !found; n++) begin
+      void'(simple_block(0, missing, n % 4, 1));
+      tag_b = simple_block(0, tile, 0, 6);
+      wait_cycles(30);
+      found = block_status[tag_b] == ACCEPTED;
+      if (block_status[tag_b] == QUEUED)
+        break;
+    end
+    if (!found)
+      $display("NOTE partition 3 without credit: B was never held behind a block for partition 3");
+    tag_c = simple_block(1, tile, 0, 1);
+    wait_cycles(30);
+    if (found && block_status[tag_c] != ACCEPTED)
+      $display("NOTE partition 3 without credit: C was not taken while B waited");
+    hold_fills[3] = 1'b0;
+    wait_drained(4000);
+
+    // A two-value tile of 1 and 2, mixed in every quadrant, gets a 3
+    // in one sample of quadrant 0; later blocks read every quadrant.
+    tile = tile_address(6, 68, 0);
+    preload(tile, two_value_tile(1, 2, 64'h5A5A_3C3C_0FF0_6996));
+    commit_slot_state(6, make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 3, 8'hFF, 8'hFF, KEEP, REPLACE, REPLACE));
+    commit_slot_state(2, make_slot(1'b0, 0, 1'b0, 1'b1, EQUAL, 1, 8'hFF, 8'hFF, KEEP, KEEP, KEEP));
+    commit_slot_state(3, make_slot(1'b0, 0, 1'b0, 1'b1, EQUAL, 2, 8'hFF, 8'hFF, KEEP, KEEP, KEEP));
+    commit_slot_state(5, make_slot(1'b0, 0, 1'b0, 1'b1, EQUAL, 3, 8'hFF, 8'hFF, KEEP, KEEP, KEEP));
+    void'(queue_block(0, tile, 0, 1'b0, 6, 16'h0020, plane_depths(tile, 0, 0)));
+    wait_drained(2000);
+    for (int q = 0; q < 4; q++)
+      for (int s = 0; s < 3; s++)
+        void'(queue_block(q % 2, tile, q, 1'b0, s == 0 ? 2 : s == 1 ? 3 : 5, 16'hFFFF, plane_depths(tile, q, 0)));
+    wait_drained(2000);
+
+    // Review finding 9: evictions from every partition of both halves of the
+    // spine at once, on the chained evict buses.
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < 2; n++) begin
+        tile = tile_address(p, 69 + n, 0);
+        preload(tile, raw_tile(p * 2 + n, 24'h700000, 20'h00008, 20'h00008));
+        void'(simple_block(p % 2, tile, n, 1));
+      end
+    wait_drained(4000);
+    hold_evict_credits = 1'b1;
+    fork
+      flush_unit(1'b1);
+      begin
+        wait_cycles(60);
+        hold_evict_credits = 1'b0;
+      end
+    join
+
+    model_cases_pipeline();
+  endtask
+
+  // Counterexamples of the pipeline model, one tile each, in partition 0.
+  task automatic model_cases_pipeline();
+    logic [19:0] tile;
+    logic [19:0] other;
+    int tag;
+    int spill_tag;
+    int miss_tag;
+
+    commit_slot_state(0, increment_slot());
+    commit_slot_state(1, equal_slot(1));
+    commit_slot_state(2, spilling_slot());
+    commit_slot_state(3, equal_slot(2));
+
+    // Mask bits after a tile turns constant and then two-value again
+    tile = tile_address(0, 100, 0);
+    for (int n = 0; n < 5; n++)
+      void'(queue_block(0, tile, n % 4, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    tag = queue_block(0, tile, 1, 1'b0, 1, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(tag, 16'hFFFF, 1'b0, "mask bits after constant and two-value again");
+
+    // P6 chain: two quadrants of one two-value tile back to back
+    tile = tile_address(0, 101, 0);
+    void'(queue_block(0, tile, 3, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    void'(queue_block(0, tile, 1, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    tag = queue_block(0, tile, 0, 1'b0, 1, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(tag, 16'hFFFF, 1'b0, "P6 chain on two quadrants");
+
+    // P3 forward: three blocks of one tile at full rate
+    tile = tile_address(0, 102, 0);
+    void'(queue_block(0, tile, 3, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    for (int n = 0; n < 3; n++)
+      void'(queue_block(0, tile, n == 1 ? 1 : 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    tag = queue_block(0, tile, 0, 1'b0, 3, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(tag, 16'hFFFF, 1'b0, "P3 forward at full rate");
+
+    // P4 bypass: two blocks of one quadrant back to back
+    tile = tile_address(0, 103, 0);
+    void'(queue_block(0, tile, 3, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    tag = queue_block(0, tile, 0, 1'b0, 3, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(tag, 16'hFFFF, 1'b0, "P4 bypass on one quadrant");
+
+    // Result queue with result port 0 stalled: twelve blocks offered, none lost
+    tile = tile_address(0, 104, 0);
+    other = tile_address(0, 105, 0);
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    void'(queue_block(0, other, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    ready_stall[0] = 1'b1;
+    for (int n = 0; n < 12; n++)
+      void'(queue_block(0, n % 2 == 0 ? tile : other, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_cycles(60);
+    ready_stall[0] = 1'b0;
+    wait_drained(2000);
+    commit_slot_state(1, equal_slot(7));
+    tag = queue_block(0, tile, 0, 1'b0, 1, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(tag, 16'hFFFF, 1'b0, "count after the stalled result queue");
+
+    // Depth spill and a conflict miss on the same index two cycles behind it
+    tile = tile_address(0, 106, 0);
+    other = tile_address(0, 106, 1);
+    void'(queue_block(0, tile, 3, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    spill_tag = queue_block(0, tile, 0, 1'b0, 2, 16'hFFFF, far_depths(24'h000100));
+    miss_tag = queue_block(0, other, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    tag = queue_block(0, tile, 1, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    expect_result(spill_tag, 16'hFFFF, 1'b0, "spilling block");
+    expect_result(miss_tag, 16'hFFFF, 1'b0, "conflict miss behind a spill");
+    expect_result(tag, 16'h0000, 1'b1, "block after the spill");
+  endtask
+
+  // DIRECTED: LINK AND REGISTERS
+
+  task automatic test_link();
+    logic [19:0] tile;
+    logic [19:0] victim;
+    logic [19:0] filler;
+    logic [19:0] stale;
+    logic [19:0] quiet;
+    logic [19:0] conflict;
+    logic [19:0] constants [3];
+    tile_t state;
+    tile_words_t words;
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    int waited;
+    int evicts_before;
+
+    // Register block responses
+    ahb_access(1'b0, 12'h0FC, 32'd0, 3'd2, value, error, aborted);
+    if (!error)
+      fail("unmapped offset 0FC did not end with ERROR");
+    ahb_access(1'b1, 12'h028, 32'd0, 3'd2, value, error, aborted);
+    if (!error)
+      fail("unmapped offset 028 did not end with ERROR");
+    ahb_access(1'b0, REG_ID, 32'd0, 3'd1, value, error, aborted);
+    if (!error)
+      fail("a 16-bit access did not end with ERROR");
+    ahb_write(REG_ID, 32'h12345678);
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF);
+    ahb_write(REG_STAGE_DEPTH, 32'hFFFFFFFF);
+    ahb_expect(REG_STAGE_DEPTH, 32'h3F, 32'hFFFFFFFF);
+    ahb_write(REG_STAGE_FRONT, 32'hFFFFFFFF);
+    ahb_expect(REG_STAGE_FRONT, 32'h07FFFFFF, 32'hFFFFFFFF);
+    ahb_write(REG_STAGE_BACK_OPS, 32'hFFFFFFFF);
+    ahb_expect(REG_STAGE_BACK_OPS, 32'h1FF, 32'hFFFFFFFF);
+    ahb_expect(REG_CTRL, 32'h0, 32'hFFFFFFFF);
+    ahb_expect(REG_STATUS, 32'h4, 32'hFFFFFFFF);
+
+    commit_slot_state(1, counting_slot());
+    commit_slot_state(7, raw_making_slot());
+    set_enable(1'b1);
+    ahb_expect(REG_CTRL, 32'h1, 32'hFFFFFFFF);
+
+    // Review finding 7: fills that match no outstanding miss are dropped.
+    tile = tile_address(3, 80, 0);
+    stale = tile_address(3, 81, 0);
+    quiet = tile_address(3, 82, 0);
+    filler = tile_address(4, 80, 0);
+    preload(stale, two_value_tile(8, 9, 64'h0123_4567_89AB_CDEF));
+    void'(simple_block(0, quiet, 0, 1));
+    wait_drained(2000);
+    hold_fills[3] = 1'b1;
+    void'(simple_block(0, tile, 0, 1));
+    waited = 0;
+    while (!miss_open[3] && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    state = raw_tile(99, 24'h000001, 20'h00001, 20'h00001);
+    words = encode(stale, state);
+    injected_tile.push_back(stale);
+    injected_words.push_back(words);
+    words = encode(quiet, state);
+    injected_tile.push_back(quiet);
+    injected_words.push_back(words);
+    words = encode(filler, state);
+    injected_tile.push_back(filler);
+    injected_words.push_back(words);
+    wait_cycles(30);
+    hold_fills[3] = 1'b0;
+    wait_drained(2000);
+    for (int q = 0; q < 4; q++) begin
+      void'(simple_block(0, stale, q, 1));
+      void'(simple_block(1, quiet, q, 1));
+      void'(simple_block(q % 2, filler, q, 1));
+    end
+    wait_drained(2000);
+
+    // X dirty; a miss on Y at X's index evicts X while evict credits
+    // are withheld; Y is filled; X is asked for again. L2 must see X's
+    // eviction before X's request. The L2 here grants at most five evict
+    // credits, so one raw eviction elsewhere leaves two, too few for X.
+    tile = tile_address(1, 90, 0);
+    conflict = tile_address(1, 90, 1);
+    victim = tile_address(2, 91, 0);
+    filler = tile_address(2, 91, 1);
+    preload(tile, raw_tile(90, 24'h600000, 20'h00004, 20'h00004));
+    preload(conflict, raw_tile(91, 24'h600000, 20'h00004, 20'h00004));
+    preload(victim, raw_tile(92, 24'h600000, 20'h00004, 20'h00004));
+    void'(simple_block(0, tile, 0, 1));
+    void'(simple_block(1, victim, 0, 1));
+    wait_drained(2000);
+    wait_cycles(10);
+    hold_evict_credits = 1'b1;
+    void'(simple_block(1, filler, 0, 1));
+    wait_drained(2000);
+    evicts_before = evicts_seen;
+    void'(simple_block(0, conflict, 0, 1));
+    wait_cycles(80);
+    if (evicts_seen != evicts_before)
+      fail("an eviction left without evict credits");
+    hold_evict_credits = 1'b0;
+    wait_drained(2000);
+    void'(simple_block(0, tile, 1, 1));
+    wait_drained(2000);
+
+    // Review finding 6: more raw tiles than raw slots in partition
+    // 6, with evict credits withheld while it is at its limit; then three
+    // blocks for three constant tiles, back to back, each turning its tile
+    // raw; then a raw fill with no free slot and no credit.
+    fill_delay_min = 2;
+    fill_delay_max = 4;
+    for (int k = 0; k < 3; k++) begin
+      constants[k] = tile_address(6, 200 + k, 0);
+      void'(simple_block(0, constants[k], 0, 0));
+    end
+    wait_drained(2000);
+    for (int n = 0; n < 132; n++) begin
+      tile = tile_address(6, n, 1);
+      preload(tile, raw_tile(n, 24'h280000, 20'h00002, 20'h00002));
+      void'(simple_block(n % 2, tile, n % 4, 1));
+    end
+    evicts_before = evicts_seen;
+    fork
+      begin
+        waited = 0;
+        while (evicts_seen == evicts_before && waited < 6000) begin
+          @(posedge clk);
+          waited++;
+        end
+        hold_evict_credits = 1'b1;
+        wait_cycles(100);
+        hold_evict_credits = 1'b0;
+      end
+    join_none
+    wait_drained(12000);
+    if (evicts_seen == evicts_before)
+      fail("no raw-slot evictions with 132 raw tiles in one partition");
+    wait_cycles(120);
+
+    hold_evict_credits = 1'b1;
+    for (int k = 0; k < 3; k++)
+      void'(queue_block(0, constants[k], 0, 1'b0, 7, ~16'h0024, raw_making_depths(constants[k], 0)));
+    wait_cycles(100);
+    hold_evict_credits = 1'b0;
+    wait_drained(4000);
+
+    hold_evict_credits = 1'b1;
+    tile = tile_address(6, 140, 1);
+    preload(tile, raw_tile(140, 24'h280000, 20'h00002, 20'h00002));
+    void'(simple_block(0, tile, 0, 1));
+    void'(simple_block(1, tile_address(6, 0, 1), 1, 1));
+    wait_cycles(100);
+    hold_evict_credits = 1'b0;
+    wait_drained(4000);
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+
+    model_cases_link();
+    wait_cycles(20);
+    check_counters();
+  endtask
+
+  // Counterexamples of the link model, in partition 0.
+  task automatic model_cases_link();
+    logic [19:0] tile;
+    logic [19:0] other;
+    int tag;
+    int spills_before;
+    int waited;
+
+    commit_slot_state(0, increment_slot());
+    commit_slot_state(2, spilling_slot());
+    commit_slot_state(3, replace_slot(1));
+    commit_slot_state(4, replace_slot(2));
+
+    // Fill request behind the spill of the same tile, with evict credits
+    // returned late and requests answered at once
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    tile = tile_address(0, 120, 0);
+    other = tile_address(0, 120, 1);
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_drained(2000);
+    hold_evict_credits = 1'b1;
+    void'(queue_block(0, other, 0, 1'b0, 2, 16'hFFFF, far_depths(24'h000100)));
+    wait_cycles(30);
+    void'(queue_block(0, tile, 0, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX)));
+    wait_cycles(30);
+    tag = queue_block(0, other, 1, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_cycles(30);
+    hold_evict_credits = 1'b0;
+    wait_drained(2000);
+    expect_result(tag, 16'h0000, 1'b1, "block after its tile was spilled and evicted");
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+
+    // Raw spill with five evict-beat credits and one request credit
+    req_credit_cap = 1;
+    spills_before = spills_seen;
+    tile = tile_address(0, 121, 0);
+    void'(queue_block(0, tile, 0, 1'b0, 3, 16'h00FF, far_depths(DEPTH_MAX)));
+    void'(queue_block(0, tile, 0, 1'b0, 4, 16'h0001, far_depths(DEPTH_MAX)));
+    void'(queue_block(0, tile, 1, 1'b0, 2, 16'hFFFF, far_depths(24'h000100)));
+    tag = queue_block(0, tile, 2, 1'b0, 0, 16'hFFFF, far_depths(DEPTH_MAX));
+    wait_drained(2000);
+    waited = 0;
+    while (spills_seen == spills_before && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (last_spill_beats != 5)
+      fail($sformatf("spill of a raw tile took %0d beats", last_spill_beats));
+    expect_result(tag, 16'h0000, 1'b1, "block behind a raw spill");
+    req_credit_cap = 15;
+  endtask
+
+  // MAIN
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    prng = 64'h2545F4914F6CDD1D ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    void'(random32());
+    $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
+    // The link run needs an L2 that grants the fewest evict credits allowed,
+    // from link-up on.
+    if (test_name == "link")
+      evict_credit_cap = 5;
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "partition_peak": test_partition_peak();
+      "latency": test_latency();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_tap": test_reset_tap();
+      "commit": test_commit();
+      "mbist": test_mbist();
+      "pipeline": test_pipeline();
+      "link": test_link();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_check();
+  end
+
+endmodule
