@@ -35,7 +35,7 @@ module dsu_part_forward_queue (
   reg  [1:0]       order_tail;
   reg  [2:0]       order_count;
   wire [4*484-1:0] buffers;
-  reg  [63:0]      spill_masks;         // depth write mask of a spilling block, per buffer
+  wire [63:0]      spill_masks;         // depth write mask of a spilling block, per buffer
 
   // BUFFER ALLOCATION
   always @(*) begin
@@ -71,13 +71,20 @@ module dsu_part_forward_queue (
       end
 
       assign buffers[484*k +: 484] = buffer;
+
+      // Each buffer loads its own mask. A variable part-select write into one
+      // 64-bit register came out of Yosys as a select with a negative base,
+      // which Verilator reads wrongly.
+      reg [15:0] spill_mask;
+
+      always @(posedge clk) begin
+        if (mark && mark_index == INDEX)
+          spill_mask <= mark_mask;
+      end
+
+      assign spill_masks[16*k +: 16] = spill_mask;
     end
   endgenerate
-
-  always @(posedge clk) begin
-    if (mark)
-      spill_masks[16*mark_index +: 16] <= mark_mask;
-  end
 
   // MESSAGE ORDER
   wire [1:0] head_index = order_index[order_head];

@@ -38,3 +38,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into twelve chains after placement; the RTL holds the ports only"
+
+# PORT BUDGETS
+# Every partition port is registered at the pin on both sides. The top's
+# spine wire takes 500 ps outside, which leaves about 380 ps inside after the
+# 27 ps uncertainty (specification, Timing budgets).
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -11,7 +11,7 @@ gds = "build/flow/dsu_top/results/6_final.gds"
 name = "dsu_partition"
 lef = "build/flow/dsu_partition/results/dsu_partition.lef"
 gds = "build/flow/dsu_partition/results/6_final.gds"
-lib = { slow = "build/flow/dsu_partition/results/dsu_partition_slow.lib", fast = "build/flow/dsu_partition/results/dsu_partition_fast.lib" }
+lib = { slow = "build/flow/dsu_partition/results/dsu_partition_slow.lib", typical = "build/flow/dsu_partition/results/dsu_partition_typ.lib", fast = "build/flow/dsu_partition/results/dsu_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -44,3 +44,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "top flops are swapped for scan flops and stitched into eight chains after placement"
+
+# SCAN PORT BUDGETS
+# The tester drives scan_en and scan_in half a core period ahead of the edge
+# and strobes scan_out a quarter period after it, in every mode.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 25.0]

@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+include model/model.mk
+include scripts/scripts.mk
+
+.PHONY: help
+help:
+	@echo "make test             CI: function sign-off, X check, partition flow, early checks, floorplan check"
+	@echo "make model            Murphi models of the link and the partition pipeline"
+	@echo "make partition-place  dsu_partition through detailed placement"
+	@echo "make top-place        dsu_top through detailed placement"
+	@echo "make xcheck           four-state simulation of the outputs after reset"
+
+# FUNCTION
+# Each level gets its own out folder, because a run empties it.
+.PHONY: function-signoff
+function-signoff:
+	$(SIGNOFF) run signoff/dsu_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition.function
+	$(SIGNOFF) run signoff/dsu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/dsu_top.function
+
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck.sh
+
+# EARLY CHECKS
+# The partition is judged on the database that CI placed, the top on its
+# synthesized netlist.
+.PHONY: early
+early: ci-partition-place top-synth
+	$(SIGNOFF) run signoff/dsu_partition.toml --early build/flow/dsu_partition/results/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition.early
+	$(SIGNOFF) run signoff/dsu_top.toml --early build/flow/dsu_top/results/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/dsu_top.early
+
+# CI
+.PHONY: test
+test: function-signoff xcheck ci-partition-place early check-floorplan-partition check-floorplan-bad-case

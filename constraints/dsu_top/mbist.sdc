@@ -1,0 +1,9 @@
+set mode mbist
+source constraints/dsu_top/clocks.sdc
+
+# SCAN
+# Scan shift is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/dsu_top/ports.sdc
+source constraints/dsu_top/crossings.sdc

@@ -1,0 +1,170 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+
+# One thread count, so that placement repeats from run to run.
+NUM_CORES := 8
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform overwrites a list set in
+# the design's configuration, so it goes on make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# The partition's own files, so that an edit of the top's RTL leaves it placed.
+PARTITION_RTL ?= $(sort $(wildcard rtl/dsu_partition.v rtl/dsu_part_*.v rtl/dsu_sram_*.v rtl/dsu_mbist_collar.v rtl/dsu_icg.v))
+TOP_RTL ?= $(sort $(wildcard rtl/*.v))
+PARTITION_CONFIG ?= flow/dsu_partition/config.mk
+TOP_CONFIG ?= flow/dsu_top/config.mk
+
+partition_build := $(FLOW_BUILD)/dsu_partition
+top_build := $(FLOW_BUILD)/dsu_top
+
+# ORFS IN A BUILD FOLDER
+# $(call orfs,LEVEL,CONFIG,RTL)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(2)) \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+	RESULTS_DIR=$(abspath $(FLOW_BUILD)/$(1))/results \
+	LOG_DIR=$(abspath $(FLOW_BUILD)/$(1))/logs \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD)/$(1))/reports \
+	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/$(1))/objects \
+	NUM_CORES=$(NUM_CORES) \
+	PARTITION_RESULTS=$(abspath $(partition_build))/results \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	VERILOG_FILES='$(abspath $(3))'
+
+# STAGE KEYS
+# The checkout is laid anew each session while build/ survives, so a stage is
+# redone when the content of its inputs changes, never for a date. Each stage's
+# stamp is named by a hash of its own inputs and of the stage before it.
+# $(call key,FILES,TEXT)
+key = $(shell { cat $(1) /dev/null; printf '%s' '$(2)'; } | sha256sum | cut -c1-16)
+
+partition_synth_key := $(call key,$(PARTITION_RTL) $(PARTITION_CONFIG) $(wildcard constraints/dsu_partition/*.sdc),$(PARTITION_RTL) $(DONT_USE_CELLS) $(NUM_CORES))
+partition_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/scan_swap.tcl flow/scripts/partition_macros.tcl flow/scripts/partition_pdn.tcl,$(partition_synth_key))
+partition_global_place_key := $(call key,flow/scripts/partition_pins.tcl scripts/scan_stitch.tcl,$(partition_floorplan_key))
+partition_place_key := $(call key,flow/scripts/post_detail_place.tcl,$(partition_global_place_key))
+partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition_place_key))
+
+top_synth_key := $(call key,$(TOP_RTL) $(TOP_CONFIG) $(wildcard constraints/dsu_top/*.sdc),$(TOP_RTL) $(DONT_USE_CELLS) $(NUM_CORES))
+partition_views := $(addprefix $(partition_build)/results/,dsu_partition.lef dsu_partition_slow.lib dsu_partition_fast.lib)
+top_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl $(wildcard $(partition_views)),$(top_synth_key))
+top_global_place_key := $(call key,flow/scripts/top_pins.tcl scripts/scan_stitch.tcl,$(top_floorplan_key))
+top_place_key := $(call key,flow/scripts/post_detail_place.tcl,$(top_global_place_key))
+top_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(top_place_key))
+
+# $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
+# of this stage and every later one, and starts the stage's clock.
+after_synth := floorplan global_place place abstract
+after_floorplan := global_place place abstract
+after_global_place := place abstract
+after_place := abstract
+stage = mkdir -p $(FLOW_BUILD)/$(1)/stamps && \
+	rm -f $(foreach s,$(2) $(after_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(s).*) && \
+	date +%s > $(FLOW_BUILD)/$(1)/stamps/start
+finish = echo "$(2) $$(( $$(date +%s) - $$(cat $(FLOW_BUILD)/$(1)/stamps/start) )) s" >> $(FLOW_BUILD)/$(1)/run_times.txt && \
+	touch $@
+
+# PARTITION
+$(partition_build)/stamps/synth.$(partition_synth_key):
+	$(call stage,dsu_partition,synth)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(partition_build)/results/1_2_yosys.v $(partition_build)/results/1_synth.v
+	$(call finish,dsu_partition,synth)
+
+$(partition_build)/stamps/floorplan.$(partition_floorplan_key): | $(partition_build)/stamps/synth.$(partition_synth_key)
+	$(call stage,dsu_partition,floorplan)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) do-floorplan
+	$(call finish,dsu_partition,floorplan)
+
+$(partition_build)/stamps/global_place.$(partition_global_place_key): | $(partition_build)/stamps/floorplan.$(partition_floorplan_key)
+	$(call stage,dsu_partition,global_place)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call finish,dsu_partition,global_place)
+
+$(partition_build)/stamps/place.$(partition_place_key): | $(partition_build)/stamps/global_place.$(partition_global_place_key)
+	$(call stage,dsu_partition,place)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl) RUN_LOG_NAME_STEM=3_report
+	$(call finish,dsu_partition,place)
+
+# Each timing view is written in a session with its corner alone: with both
+# loaded, the fast view takes the slow clock-to-output.
+$(partition_build)/stamps/abstract.$(partition_abstract_key): | $(partition_build)/stamps/place.$(partition_place_key)
+	$(call stage,dsu_partition,abstract)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run CORNERS=fast RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run CORNERS=typ RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_typ
+	$(call finish,dsu_partition,abstract)
+
+.PHONY: partition-synth partition-floorplan partition-place partition-abstract
+partition-synth: $(partition_build)/stamps/synth.$(partition_synth_key)
+partition-floorplan: $(partition_build)/stamps/floorplan.$(partition_floorplan_key)
+partition-place: $(partition_build)/stamps/place.$(partition_place_key)
+partition-abstract: $(partition_build)/stamps/abstract.$(partition_abstract_key)
+
+# TOP
+# The netlist needs no partition views, so early checks can read it before the
+# partition is placed. The database is made with the floorplan, from the
+# partition's views as they stand: the top is redone when their content
+# changes, and a partition whose RTL has moved on is not rebuilt under it.
+$(partition_views) &:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) partition-abstract
+
+$(top_build)/stamps/synth.$(top_synth_key):
+	$(call stage,dsu_top,synth)
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) do-yosys-canonicalize do-yosys
+	cp $(top_build)/results/1_2_yosys.v $(top_build)/results/1_synth.v
+	$(call finish,dsu_top,synth)
+
+$(top_build)/stamps/floorplan.$(top_floorplan_key): | $(top_build)/stamps/synth.$(top_synth_key) $(partition_views)
+	$(call stage,dsu_top,floorplan)
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) do-1_synth do-floorplan
+	$(call finish,dsu_top,floorplan)
+
+$(top_build)/stamps/global_place.$(top_global_place_key): | $(top_build)/stamps/floorplan.$(top_floorplan_key)
+	$(call stage,dsu_top,global_place)
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call finish,dsu_top,global_place)
+
+$(top_build)/stamps/place.$(top_place_key): | $(top_build)/stamps/global_place.$(top_global_place_key)
+	$(call stage,dsu_top,place)
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl) RUN_LOG_NAME_STEM=3_report
+	$(call finish,dsu_top,place)
+
+$(top_build)/stamps/abstract.$(top_abstract_key): | $(top_build)/stamps/place.$(top_place_key)
+	$(call stage,dsu_top,abstract)
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL)) run CORNERS=fast RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast
+	$(call finish,dsu_top,abstract)
+
+.PHONY: top-synth top-floorplan top-place top-abstract
+top-synth: $(top_build)/stamps/synth.$(top_synth_key)
+top-floorplan: $(top_build)/stamps/floorplan.$(top_floorplan_key)
+top-place: $(top_build)/stamps/place.$(top_place_key)
+top-abstract: $(top_build)/stamps/abstract.$(top_abstract_key)
+
+# CI
+# The partition through global placement, then its constraints, macros and
+# supplies on that database.
+.PHONY: ci-partition-place
+ci-partition-place: $(partition_build)/stamps/global_place.$(partition_global_place_key)
+	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run RUN_SCRIPT=$(abspath flow/scripts/ci_check.tcl) RUN_LOG_NAME_STEM=ci_check
+
+# FLOORPLAN AND SCAN TARGETS
+# $(call check_floorplan,LEVEL,CONFIG,RTL,LOG)
+check_floorplan = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(4)
+
+.PHONY: check-floorplan check-floorplan-partition check-floorplan-top check-floorplan-bad-case
+check-floorplan: check-floorplan-partition check-floorplan-top
+
+check-floorplan-partition: partition-place
+	$(call check_floorplan,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),check_floorplan)
+
+check-floorplan-top: top-place
+	$(call check_floorplan,dsu_top,$(TOP_CONFIG),$(TOP_RTL),check_floorplan)
+
+# A configuration that puts the partition's data pins on the south edge. The
+# check must fail on it.
+check-floorplan-bad-case: partition-place
+	! $(call check_floorplan,dsu_partition,tests/cases/floorplan_wrong_pin_side/config.mk,$(PARTITION_RTL),check_floorplan_bad_case)

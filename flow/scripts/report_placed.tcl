@@ -1,0 +1,84 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set build [file dirname $::env(RESULTS_DIR)]
+set report [open [file join $build placed_report.txt] w]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# AREA
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set areas {logic 0.0 tap 0.0 macro 0.0}
+set counts {logic 0 tap 0 macro 0 flop 0 scan 0 SL 0 L 0 R 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[string match TAPCELL* $name]} {
+        set kind tap
+    } else {
+        set kind logic
+        if {[$master isSequential]} {
+            dict incr counts flop
+        }
+        if {[string match SDFH* $name]} {
+            dict incr counts scan
+        }
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    dict incr counts $kind
+}
+set used [expr {[dict get $areas logic] + [dict get $areas tap] + [dict get $areas macro]}]
+puts $report "core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um, [format %.0f $core_area] um2"
+puts $report "cells [dict get $counts logic] ([format %.0f [dict get $areas logic]] um2), sequential [dict get $counts flop], scan flops [dict get $counts scan]"
+puts $report "taps [dict get $counts tap] ([format %.0f [dict get $areas tap]] um2), macros [dict get $counts macro] ([format %.0f [dict get $areas macro]] um2)"
+puts $report "utilization [format %.1f [expr {100.0 * $used / $core_area}]]% of the core (cells, taps and macros)"
+puts $report "Vt: SLVT [dict get $counts SL], LVT [dict get $counts L], RVT [dict get $counts R], SLVT [format %.1f [expr {100.0 * [dict get $counts SL] / max(1, [dict get $counts logic])}]]% of cells"
+
+# TIMING
+foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+        set worst [expr {[sta::worst_slack_scene $corner $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e12}]
+        puts $report "$check $corner: WNS [format %.1f [expr {min($worst, 0)}]] ps (worst slack [format %.1f $worst]), TNS [format %.1f $total] ps"
+    }
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -format end > [file join $build placed_setup_endpoints.txt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > [file join $build placed_setup_paths.txt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+    -format end > [file join $build placed_hold_endpoints.txt]
+check_setup -unconstrained_endpoints > [file join $build placed_check_setup.txt]
+
+# FUNC MODE
+# The sign-off func mode holds scan_en low, which the flow's SDC leaves free.
+read_sdc [regsub {flow\.sdc$} $::env(CONSTRAINTS_SDC) func.sdc]
+foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+        set worst [expr {[sta::worst_slack_scene $corner $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e12}]
+        puts $report "func mode, $check $corner: WNS [format %.1f [expr {min($worst, 0)}]] ps (worst slack [format %.1f $worst]), TNS [format %.1f $total] ps"
+    }
+}
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -format end > [file join $build placed_func_setup_endpoints.txt]
+
+# PICTURE
+save_image -resolution 0.12 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    [file join $build $::env(DESIGN_NAME)_placed.png]
+
+# CONGESTION
+# A global route of the placed cells, without a clock tree, for the overflow and its map.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_iterations 3 -congestion_report_file [file join $build placed_congestion.rpt] -verbose
