@@ -1234,6 +1234,31 @@ module dsu_tb;
     tap_shift(length, data_in, data_out);
   endtask
 
+  // Shift-IR or Shift-DR in two parts, held in Pause between them, then
+  // resumed through Exit2. From Run-Test/Idle and back.
+  task automatic tap_paused(input logic ir, input int length, input int first, input int pause,
+                            input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (ir)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == first - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == first - 1) begin
+        repeat (pause)
+          tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   // TAP state mirror: tdo must be 0 outside the shift states.
   localparam int TAP_RESET = 0;
   localparam int TAP_SHIFT_DR = 4;
@@ -1292,6 +1317,33 @@ module dsu_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_data(36, 64'd0, value);
     status = value[35:0];
+  endtask
+
+  task automatic mbist_expect_refused(input string what);
+    logic [63:0] value;
+    logic [35:0] status;
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'd1, value);
+    tap_mbist_status(status);
+    if (!status[2] || status[3])
+      fail($sformatf("MBIST start %s not refused, status %09h", what, status));
+  endtask
+
+  task automatic mbist_wait_done(output logic [35:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      tap_idle(20);
+      tap_mbist_status(status);
+      polls++;
+    end while (!status[0] && polls < 30);
+    $display("MBIST status %09h after %0d polls, cycle %0d", status, polls, cycle);
+    if (!status[0])
+      fail("MBIST run does not finish");
+    if (!status[1] || status[35:4] != 0)
+      fail($sformatf("MBIST run fails, map %08h", status[35:4]));
+    if (status[2] || status[3])
+      fail($sformatf("MBIST status %09h after a run", status));
   endtask
 
   // SEQUENCES
@@ -1354,6 +1406,11 @@ module dsu_tb;
       link_edge = l2_link_active ? 0 : link_edge == 0 ? edge_count : link_edge;
       ready_edge = (smp0_ready || smp1_ready) ? 0 : ready_edge == 0 ? edge_count : ready_edge;
       valid_edge = (res0_valid || res1_valid) ? 0 : valid_edge == 0 ? edge_count : valid_edge;
+      if (edge_count == length) begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        rst_rise_cycle = cycle;
+      end
     end
     $display("core reset at cycle %0d: l2_link_active low from edge %0d, smpN_ready from edge %0d, resN_valid from edge %0d",
              rst_fall_cycle, link_edge, ready_edge, valid_edge);
@@ -1366,15 +1423,17 @@ module dsu_tb;
     #0.01;
     core_reset_model();
     enable_requested = 1'b0;
-    core_held = 1'b1;
     for (int s = 0; s < 8; s++)
       slot_now[s] = '0;
-    repeat (length - 8)
-      @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_held = 1'b0;
-    rst_rise_cycle = cycle;
+    if (length > 8) begin
+      core_held = 1'b1;
+      repeat (length - 8)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      core_held = 1'b0;
+      rst_rise_cycle = cycle;
+    end
   endtask
 
   task automatic flush_unit(input logic wait_idle);
@@ -1445,8 +1504,8 @@ module dsu_tb;
       if (block_status[tag] == DONE && block_forwarded[tag] && !block_forward_sent[tag])
         fail($sformatf("tag %04h of tile %05h returned forwarded, but no forward reached the depth cache", tag,
                        block_tile(block_data[tag])));
-    $display("blocks %0d, results %0d, requests %0d, fills %0d, evicts %0d, spills %0d, forwards %0d, tiles compared %0d",
-             accept_count, results_taken, requests_seen, fills_sent, evicts_seen, spills_seen, forwards_seen, compared);
+    $display("cycle %0d: blocks %0d, results %0d, requests %0d, fills %0d, evicts %0d, spills %0d, forwards %0d, tiles compared %0d",
+             cycle, accept_count, results_taken, requests_seen, fills_sent, evicts_seen, spills_seen, forwards_seen, compared);
     finish_run();
   endtask
 
@@ -1759,6 +1818,8 @@ module dsu_tb;
   logic [19:0] last_tile [2];
   logic [1:0]  last_quad [2];
   logic        stalls_running = 1'b0;
+  logic [19:0] churn_pool [$];
+  logic        churn_on = 1'b0;
 
   function automatic void queue_random(int count);
     for (int k = 0; k < count; k++) begin
@@ -1770,6 +1831,11 @@ module dsu_tb;
       logic [15:0] coverage;
       logic [15:0][23:0] depths;
       port = below(2);
+      if (churn_on && k % 3 != 2) begin
+        tile = churn_pool[below(churn_pool.size())];
+        void'(simple_block(port, tile, below(4), 1));
+        continue;
+      end
       if (exhaustion_on && exhaustion_next < exhaustion_tiles.size() && k % 4 == 0) begin
         tile = exhaustion_tiles[exhaustion_next];
         exhaustion_next++;
@@ -1872,6 +1938,24 @@ module dsu_tb;
       wait_queues_below(100);
       queue_random(100);
     end
+
+    // Partition 1 raw-slot churn: 320 raw tiles on 160 indices, so that
+    // conflicts and raw-slot pressure free slots in random order.
+    for (int n = 0; n < 160; n++)
+      for (int t = 0; t < 2; t++) begin
+        logic [19:0] tile;
+        tile = tile_address(1, 96 + n, 7 + t);
+        preload(tile, raw_tile(2 * n + t, 24'h380000, 20'h00004, 20'h00004));
+        churn_pool.push_back(tile);
+      end
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    churn_on = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      wait_queues_below(100);
+      queue_random(150);
+    end
+    churn_on = 1'b0;
     wait_drained(20000);
     stalls_running = 1'b0;
     ready_percent[0] = 100;
@@ -1955,6 +2039,33 @@ module dsu_tb;
     ready_percent[1] = 100;
     wait_cycles(20);
     check_counters();
+
+    // Core reset while partition 0 returns credits, at four phases, with
+    // rst_n low for the shortest time allowed and longer; then partition 0
+    // stopped on a miss with blocks back to back on both inputs, which a
+    // credit left from before the reset would push past its queue.
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [19:0] hot;
+      hot = tile_address(0, 40 + phase, 4);
+      preload(hot, raw_tile(50 + phase, 24'h500000, 20'h00010, 20'hFFFF0));
+      void'(simple_block(0, hot, 0, 1));
+      wait_drained(2000);
+      for (int n = 0; n < 40; n++)
+        void'(simple_block(n % 2, hot, n % 4, 1));
+      wait_cycles(24 + phase % 2);
+      core_reset(phase < 2 ? 4 : 40);
+      requested_since_reset.delete();
+      wait_link();
+      hold_fills[0] = 1'b1;
+      commit_slot_state(1, counting_slot());
+      set_enable(1'b1);
+      for (int n = 0; n < 16; n++)
+        void'(simple_block(n % 2, hot, n % 4, 1));
+      wait_cycles(100);
+      hold_fills[0] = 1'b0;
+      wait_drained(4000);
+      check_counters();
+    end
   endtask
 
   // AHB reset in mid-traffic, during the handshake of a COMMIT, which must
@@ -2139,12 +2250,26 @@ module dsu_tb;
     logic [63:0] value;
     logic [35:0] status;
     logic captured;
-    int polls;
 
     tap_logic_reset();
     tap_expect_idcode();
+    tap_mbist_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST status %09h before any run", status));
     tap_instruction(IR_IDCODE);
     tap_expect_idcode();
+
+    // Shifts resumed from Pause-IR and Pause-DR: IDCODE in two halves, then
+    // BYPASS. Expected values hold Capture-IR's 0001 for the IR shifts.
+    for (int n = 0; n < 4; n++) begin
+      logic [63:0] shift_in;
+      logic [31:0] expected;
+      shift_in = n == 0 ? {60'd0, IR_IDCODE} : n == 2 ? {60'd0, IR_BYPASS} : n == 3 ? 64'hA5 : 64'd0;
+      expected = n == 1 ? IDCODE_VALUE : n == 3 ? 32'h4A : 32'h1;
+      tap_paused(n % 2 == 0, n == 1 ? 32 : n == 3 ? 8 : 4, n == 1 ? 16 : n == 3 ? 3 : 2, 1 + n, shift_in, value);
+      if ((value[31:0] & (n == 1 ? 32'hFFFFFFFF : n == 3 ? 32'hFF : 32'hF)) != expected)
+        fail($sformatf("shift %0d resumed after Pause reads %08h, expected %08h", n, value[31:0], expected));
+    end
     tap_instruction(IR_BYPASS);
     tap_data(16, 64'hA5C3, value);
     if (value[15:0] != 16'h4B86)
@@ -2184,6 +2309,35 @@ module dsu_tb;
       fail("MBIST busy after a refused start");
 
     wait_drained(20000);
+
+    // CTRL.enable clear, results held at both ports
+    ready_stall[0] = 1'b1;
+    ready_stall[1] = 1'b1;
+    for (int n = 0; n < 8; n++)
+      void'(simple_block(n % 2, pool[n], n % 4, 1));
+    wait_cycles(60);
+    set_enable(1'b0);
+    if (outstanding == 0)
+      fail("no results held for the BIST start");
+    ahb_expect(REG_STATUS, 32'h0, 32'h4);
+    mbist_expect_refused("with results held");
+    ready_stall[0] = 1'b0;
+    ready_stall[1] = 1'b0;
+    wait_drained(4000);
+
+    // CTRL.enable clear, a fill withheld
+    set_enable(1'b1);
+    hold_fills[5] = 1'b1;
+    void'(simple_block(0, tile_address(5, 190, 3), 0, 1));
+    wait_cycles(60);
+    set_enable(1'b0);
+    if (!miss_open[5])
+      fail("no miss open for the BIST start");
+    ahb_expect(REG_STATUS, 32'h0, 32'h4);
+    mbist_expect_refused("with a fill outstanding");
+    hold_fills[5] = 1'b0;
+    wait_drained(4000);
+
     flush_unit(1'b1);
     set_enable(1'b0);
     wait_link_idle();
@@ -2203,19 +2357,15 @@ module dsu_tb;
     #1.0;
     tap_trst_n = 1'b1;
     tap_idle(1);
-    polls = 0;
-    do begin
-      tap_idle(20);
-      tap_mbist_status(status);
-      polls++;
-    end while (!status[0] && polls < 30);
-    $display("MBIST status %09h after %0d polls, cycle %0d", status, polls, cycle);
-    if (!status[0])
-      fail("MBIST run does not finish");
-    if (!status[1] || status[35:4] != 0)
-      fail($sformatf("MBIST run fails, map %08h", status[35:4]));
-    if (status[2] || status[3])
-      fail($sformatf("MBIST status %09h after a run", status));
+    mbist_wait_done(status);
+
+    // Second run, no core reset between
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'd1, value);
+    tap_mbist_status(status);
+    if (!status[3] || status[0])
+      fail($sformatf("second MBIST run not started, status %09h", status));
+    mbist_wait_done(status);
 
     core_reset(20);
     requested_since_reset.delete();
@@ -2241,7 +2391,6 @@ module dsu_tb;
     int tag_b;
     int tag_c;
     int waited;
-    logic found;
 
     commit_slot_state(1, counting_slot());
     commit_slot_state(6, make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 9, 8'hFF, 8'hFF, KEEP, REPLACE, REPLACE));
@@ -2338,30 +2487,27 @@ module dsu_tb;
     ready_stall[0] = 1'b0;
     wait_drained(4000);
 
-    // Partition 3 without credit. Input 0 takes A for partition 3,
-    // then B for tile T of partition 5; input 1 then takes C for T. T must end
-    // as if B came before C.
+    // Partition 3 without credit: its fill is withheld, so its queue fills
+    // and blocks for it wait in input 0's buffer. C, for the same tile on
+    // input 1, must wait behind them; C replaces, the others count up.
+    missing = tile_address(3, 67, 0);
     tile = tile_address(5, 67, 0);
     preload(tile, two_value_tile(1, 2, 64'hF0F0_0F0F_FF00_00FF));
-    missing = tile_address(3, 67, 0);
-    void'(simple_block(0, tile, 0, 1));
-    wait_drained(2000);
     hold_fills[3] = 1'b1;
-    found = 1'b0;
-    for (int n = 0; n < 10 && !found; n++) begin
-      void'(simple_block(0, missing, n % 4, 1));
-      tag_b = simple_block(0, tile, 0, 6);
-      wait_cycles(30);
-      found = block_status[tag_b] == ACCEPTED;
-      if (block_status[tag_b] == QUEUED)
-        break;
-    end
-    if (!found)
-      $display("NOTE partition 3 without credit: B was never held behind a block for partition 3");
-    tag_c = simple_block(1, tile, 0, 1);
-    wait_cycles(30);
-    if (found && block_status[tag_c] != ACCEPTED)
-      $display("NOTE partition 3 without credit: C was not taken while B waited");
+    for (int n = 0; n < 12; n++)
+      tag_b = simple_block(0, missing, 0, 1);
+    wait_cycles(80);
+    waited = 0;
+    for (int tag = tag_b - 11; tag <= tag_b; tag++)
+      if (block_status[tag] == ACCEPTED)
+        waited++;
+    tag_c = simple_block(1, missing, 0, 6);
+    void'(simple_block(1, tile, 1, 1));
+    wait_cycles(40);
+    $display("partition 3 without credit: %0d of 12 blocks taken on input 0, C %0s", waited,
+             block_status[tag_c] == ACCEPTED ? "taken" : "not taken");
+    if (waited >= 12 || block_status[tag_c] != ACCEPTED)
+      fail("partition 3 without credit: C not taken while input 0 held blocks for partition 3");
     hold_fills[3] = 1'b0;
     wait_drained(4000);
 
