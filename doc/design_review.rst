@@ -9,10 +9,12 @@ and the plan was fixed before the specification was written from it. A second
 read of the fixed plan worked further cases and found six more faults, which
 were fixed the same way.
 
-None of the covering runs has been made yet, so each is marked planned. Testbench
-runs are named by their ``test=`` argument. The pipeline model and the link model
-are the Murphi models of the partition pipeline and the L2 link. Physical runs
-are recorded in ``runs/``.
+Testbench runs are named by their ``test=`` argument, and every one named
+below passes on the current RTL (``runs/function.rst``). The pipeline model and
+the link model are the Murphi models of the partition pipeline and the L2 link,
+both clean at the sizes given in the model-checking note. Physical runs are
+recorded in ``runs/``. A row says "not run yet" where its run needs a stage
+that has not been reached.
 
 First review
 ------------
@@ -34,9 +36,9 @@ First review
      - high
      - Tag RAM written at P6, the other SRAMs at P7, each five stages after its
        read. Issue only on even cycles, also after a stall.
-     - ``test=partition_peak`` on one raw tile, figure
-       ``bench_partition_blocks_per_cycle`` at least 0.5, with an assertion that
-       no SRAM sees a read and a write in one cycle. Pipeline model. Planned.
+     - ``test=partition_peak`` on one raw tile, 0.500 blocks per cycle, also
+       with the blocks alternating between the inputs. The pipeline model checks
+       that no SRAM sees a read and a write in one cycle.
    * - 2
      - A (T, q0), B (T, q1) and C (T, q0) at cycles 0, 2 and 4 with a saturating
        increment. C reads before A has written and can only bypass from B, so
@@ -44,8 +46,8 @@ First review
      - high
      - P3 takes the tile state of the youngest older block of the same tile in
        P7 in place of the SRAM words. The P5 to P4 bypass and the P6 chain stay.
-     - ``test=directed``, alternating quadrants of one tile. Pipeline model.
-       Planned.
+     - ``test=pipeline``, alternating quadrants of one tile every two cycles.
+       Pipeline model (data).
    * - 3
      - A makes tile T non-planar at P4 and spills it. B, two cycles behind,
        tests against the old plane and passes a hidden sample. C writes a tile
@@ -53,8 +55,8 @@ First review
      - high
      - Every younger block of T in P1 to P4 becomes a forward with no local
        write, sent after the spill.
-     - ``test=directed``, two overlapping depth-writing triangles on one tile.
-       Link model. Planned.
+     - ``test=pipeline`` and ``test=random``, spills with forwards behind them.
+       Link model (ownership).
    * - 4
      - Input 0 sends the four quadrant blocks of one tile in four cycles. With no
        flow control per partition the second block overwrites the first in P0,
@@ -62,8 +64,8 @@ First review
      - high
      - Four-entry input queue per partition with credits to the distributor.
        Input 0 is older when both inputs reach one partition on one edge.
-     - ``test=workload`` in raster order, figure ``bench_samples_per_cycle`` at
-       least 32. ``test=random`` with misses. Planned.
+     - ``test=workload`` in raster order, 32.000 samples per cycle.
+       ``test=random`` with misses.
    * - 5
      - ``res0_ready`` low for 16 cycles leaves the sixth result nowhere to go.
        X on input 0 and Y on input 1 both hit tile T, and Y leaves on port 1
@@ -72,7 +74,8 @@ First review
      - A block issues only with a free result-queue entry. The collector holds a
        result while an older result of the same tile waits on the other port.
      - ``test=random`` with random ``resN_ready`` on both ports and same-tile
-       blocks on both inputs, per-tile order checked. Planned.
+       blocks on both inputs, per-tile order checked. ``test=pipeline`` with one
+       port stalled.
    * - 6
      - The rotating raw-slot victim belongs to tile V while a block of V is in
        P2 to P6, so two tags name one slot. A raw fill arrives with no free slot
@@ -82,8 +85,8 @@ First review
        issues again or requests a fill. Victims whose index is in flight are
        skipped, and conflict misses compare the index. Case 2 of the second
        review tightens the reservation.
-     - ``test=directed``, raw slots exhausted with L2 credits withheld. Link
-       model. Planned.
+     - ``test=link``, raw slots exhausted with L2 credits withheld. Link model
+       (deadlock and data).
    * - 7
      - ``rst_n`` alone. Credits reset to full while L2 still holds beats, so
        they count twice. A fill arrives at logic in reset. An AHB read of a core
@@ -93,8 +96,9 @@ First review
        rises. Fills carry partition and tile, and unmatched fills are dropped.
        Core-side AHB accesses end with ERROR during a core reset.
        ``smpN_ready`` rises with the partitions.
-     - ``test=resets``, each reset alone in mid-traffic and an access in the
-       first cycle after it ends. Four-state Icarus run. Planned.
+     - ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_tap``, each
+       reset alone in mid-traffic and an access in the first cycle after it
+       ends. The four-state Icarus run (``make xcheck``).
    * - 8
      - A BIST start during traffic corrupts fills and blocks in flight. A
        draw-state slot written as three words is seen half old and half new.
@@ -102,8 +106,8 @@ First review
      - BIST start is taken only when the core is idle, otherwise refused and
        reported, and a core reset follows a run. A slot is staged on ``hclk``
        and committed whole with one handshake.
-     - ``test=mbist``, start during traffic refused. ``test=slots``, commits
-       during traffic within the free order of the interface document. Planned.
+     - ``test=mbist``, start during traffic refused. ``test=commit``, commits
+       during traffic within the free order of the interface document.
    * - 9
      - With a 256-bit evict bus per partition, about 2,750 wires pass each side
        of the spine centre, which needs about 86 um at 32 tracks per um, not
@@ -112,8 +116,9 @@ First review
      - One evict bus per half of the spine, chained through the partitions. The
        specification counts about 2,150 wires and sets the spine at 70 um,
        growing toward 90 um if global route overflows.
-     - Global route congestion of the top at first placement, with the layout
-       picture. Planned.
+     - Global route of the placed top (``runs/top_place.rst``). The spine was
+       widened to 90 um, where 66 overflow remain in the spine itself. The
+       vertical overflow over the partitions (134,694 in all) is open.
    * - 10
      - Interleaved bumps halve each rail's bumps and double the current per
        bump. Scaled from the kit's recorded case, the top's drop is 1.8% to
@@ -122,7 +127,7 @@ First review
      - Each rail on its own 50 um grid, VSS offset by 25 um, each bump fed over
        its pad. The share at peak is 2.0% for the top and 0.4% for a partition.
      - ``signoff`` ir at both levels, with functional and shift activity, and
-       the sum held to 2.4%. Planned.
+       the sum held to 2.4%. Not run yet: it needs the routed levels.
    * - 11
      - Only the partition-facing spine registers were balanced to the
        partition's insertion delay. At the fast corner about 1,234 bits then
@@ -130,8 +135,9 @@ First review
      - medium
      - The partition clock pins are tapped early by the partition's insertion
        delay, so every register sees one latency.
-     - Flat timing across the hierarchy at FF, with the hold buffer count.
-       Planned.
+     - Flat timing across the hierarchy at FF (``make flat-sta``), with the
+       hold buffer count. Run on the placed levels with ideal clocks only; the
+       run with both trees is not made yet.
    * - 12
      - A 180 x 90 um partition holds 8,815 um2 over 16,200 um2, which is 54.4%
        with no margin and 56% with 1 um margins.
@@ -139,7 +145,9 @@ First review
      - Core 181 x 90.5 um, die 183 x 92.5 um, macro halo within the 3.25 um
        left by the 84 um macros. The outline is reset from the first placed
        area.
-     - CI floorplan check (utilization) and the placement report. Planned.
+     - CI floorplan check (``make check-floorplan-partition``) and the
+       placement report: 52.0% on a core reset to 202 x 100.7 um from the first
+       synthesized area (``runs/partition_place.rst``).
 
 The same reads found these sound: the sample and result field widths, the
 aggregate capacity of 64 samples per cycle against 32, the tag RAM slots, the
@@ -167,16 +175,16 @@ Second review
      - high
      - Each skid buffer entry carries an acceptance stamp. A block waits while an
        older block for the same partition waits in the other input's buffer.
-     - ``test=directed``, credit withheld at one partition with same-tile blocks
-       on both inputs. ``test=random``. Planned.
+     - ``test=pipeline``, credit withheld at one partition with same-tile blocks
+       on both inputs, and ``test=random``.
    * - 2
      - One free raw slot and three blocks in flight, each of which may turn its
        tile raw at P6. The second of them finds no slot.
      - high
      - A block issues only when the free slots, less one for each block in P1 to
        P6, number at least two.
-     - ``test=directed``, consecutive blocks that turn different tiles raw while
-       the free slots run out. Pipeline model. Planned.
+     - ``test=link``, consecutive blocks that turn different tiles raw while the
+       free slots run out. Pipeline model (a block always finds a slot at P6).
    * - 3
      - A raw tile kept only its slot and quadrant summaries, so a two-value tile
        that turned raw had to write all four quadrants, two words per bank,
@@ -184,8 +192,8 @@ Second review
      - high
      - A raw tile keeps A, B and the mask, with a class for each quadrant, so only
        the quadrant that changed is written to the raw bank.
-     - ``test=directed``, a two-value tile turned raw by one quadrant and then
-       read in all four. ``test=partition_peak``. Planned.
+     - ``test=pipeline``, a two-value tile turned raw by one quadrant and then
+       read in all four. ``test=partition_peak``.
    * - 4
      - The tag RAM keeps its valid bits through a core reset and powers up
        random, so a block after reset can hit a tile that was never filled.
@@ -193,8 +201,8 @@ Second review
      - After every core reset each partition writes all 256 tag words invalid.
        ``smpN_ready`` and ``l2_link_active`` stay low until every partition has
        finished.
-     - ``test=resets``, with SRAM models that power up random. Four-state Icarus
-       run. Planned.
+     - ``test=reset_core``, with SRAM models that power up random. The
+       four-state Icarus run.
    * - 5
      - Dirty tile T is evicted by a conflict miss and its eviction waits for
        evict credits. A later miss on T sends its request on the request
@@ -203,8 +211,8 @@ Second review
      - A partition's request waits until its earlier evict-channel messages have
        left the pins. L2 and the depth cache apply messages in pin-arrival
        order.
-     - ``test=directed``, evict credits withheld between the eviction and the
-       new request of one tile. Link model. Planned.
+     - ``test=link``, evict credits withheld between the eviction and the new
+       request of one tile. Link model (order).
    * - 6
      - ``tap_trst_n`` passed through a synchronizer on ``tck``. With ``tck``
        stopped the reset had no effect, and the TAP and scan configuration kept
@@ -213,5 +221,5 @@ Second review
      - The TAP state, instruction register, BIST request and scan configuration
        are flops with an asynchronous reset from ``tap_trst_n``, kept out of the
        scan chains.
-     - ``test=resets``, ``tap_trst_n`` with ``tck`` stopped, then an ``IDCODE``
-       read. Planned.
+     - ``test=reset_tap``, ``tap_trst_n`` with ``tck`` stopped, then an
+       ``IDCODE`` read.

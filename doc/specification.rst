@@ -426,7 +426,12 @@ sizes come from the fakeram LEFs, so the outline is an estimate.
    * - die with a 1 um margin, 183 x 92.5 um
      - 16,928
 
-The outline is set again from the cell area of the first placement.
+The outline is set again from the first synthesis, which gave 38,061 cells
+(7,154 flops) of 4,747 um2. With the scan flops and 15% for repair these take
+about 6,006 um2, and with 90 um2 of taps and the macros 11,012 um2, which at 54%
+needs a core of 202 x 101 um in a die of 204 x 103 um. The placed partition
+uses 52.0% of that core (``runs/partition_place.rst``). The figures below keep
+the first estimate's names for the macro positions, which did not change.
 
 The macros stand upright at the two short ends, two at each end, with their
 pins facing the logic band between them.
@@ -472,8 +477,8 @@ above it.
 Top
 ~~~
 
-The top is 782 x 260 um. Two rows of four partitions lie on either side of a
-horizontal spine 70 um high. The south row is placed ``R0`` and the north row
+The top is 866 x 301 um. Two rows of four partitions lie on either side of a
+horizontal spine 90 um high. The south row is placed ``R0`` and the north row
 ``MX``, so that every data edge faces the spine and every partition clock pin
 lies at the spine, at the partition's west end.
 
@@ -487,15 +492,15 @@ lies at the spine, at the partition's west end.
    * - ``u_part0`` to ``u_part3``
      - south
      - ``R0``
-     - (10, 2.5), (203, 2.5), (396, 2.5), (589, 2.5)
+     - (10, 2.5), (224, 2.5), (438, 2.5), (652, 2.5)
    * - ``u_part4`` to ``u_part7``
      - north
      - ``MX``
-     - (10, 165), (203, 165), (396, 165), (589, 165)
+     - (10, 195.5), (224, 195.5), (438, 195.5), (652, 195.5)
 
-The width is four partitions of 183 um and five channels of 10 um, between the
+The width is four partitions of 204 um and five channels of 10 um, between the
 partitions and along the west and east edges, within the specification's limit
-of 12 um. The height is two partitions of 92.5 um, the spine and a strip of
+of 12 um. The height is two partitions of 103 um, the spine and a strip of
 2.5 um at the north and south edges.
 
 The spine holds the top's units:
@@ -583,8 +588,10 @@ The west half carries about 2,150 wires and the east half about 2,120. M2, M4
 and M6 run along the spine, with 27.8, 20.8 and 15.6 tracks per um at their
 pitches of 36, 48 and 64 nm, 64 in all. We take half of them, 32 tracks per um,
 because the other half goes to cell connections, power straps and detours. The
-spine then needs 67 um, and we make it 70 um. If the global route of the top
-overflows in the spine, the spine grows, up to 90 um, and the top with it.
+spine then needs 67 um. The first top placements used 65 um, and their global
+route filled the horizontal layers of the spine (M2, M4 and M6 each over 50%),
+so the spine is 90 um, the most the plan allows. Only 66 overflow remain inside
+it (``runs/top_place.rst``).
 
 The long buses need repeaters. At one large buffer about every 150 um on M6, a
 broadcast bit needs about six (three each way from the centre), and the top
@@ -687,7 +694,13 @@ outer partition:
   detours
 
 This gives 500 ps outside the partition, counted from the mean arrival of
-``clk``. Inside, the partition keeps 909 - 500 - 27 = 382 ps, about 380 ps, for
+``clk``. The figures above are for the first outline. With the outline set
+again (top 866 um wide, spine 90 um) the longest path is about 478 um, which
+needs about 540 ps, so the 500 ps hold only where the spine register of an
+outer partition sits at least 50 um out from the centre. Flat timing with both
+clock trees will show it; with ideal clocks and placement parasitics no
+partition-boundary path is among the worst flat paths, which end at a result
+port (``runs/own_checks.rst``). Inside, the partition keeps 909 - 500 - 27 = 382 ps, about 380 ps, for
 the path from the pin to its register or from its register to the pin. A pin
 register needs about 150 ps of that (clock to output and one buffer, or a buffer
 and setup), so the placer may keep it some way from its pin. Paths toward the

@@ -1,0 +1,68 @@
+Function sign-off
+=================
+
+``signoff run --only lock,design,bench,mutants`` at both levels, on the RTL of
+02:50 UTC. The partition is tested where it stands, as the eight copies in the
+top's bench.
+
+Bench
+-----
+
+All twelve runs end with BENCH PASS, in about 3 s of simulation together.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   figures: bench_samples_per_cycle=32 bench_partition_blocks_per_cycle=0.5 bench_latency_cycles=13
+
+Random seeds 3 to 20 pass as well outside sign-off. Seed 4 first failed at the
+final flush; the trace showed the model choosing the old draw-state slot for a
+block that legally took the new one inside the commit window of the interface
+document, and the bench's tie rule was corrected.
+
+Mutants
+-------
+
+The first mutants run failed before any mutant was drawn: with no mutant on,
+``test=random`` failed on the RTL as Yosys reads it ("spill of 00812 with an
+empty depth write mask"). Yosys turned the forward queue's variable part-select
+write of a spill mask into a select with a negative base, which Verilator reads
+as a select at bit 0, so the mask of buffers 1 to 3 was stored as zero. The RTL
+now keeps one mask register per buffer, and the flattened reading passes every
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``dsu_top``, first draw
+     - 24 of 30 (80%)
+     - passed
+   * - ``dsu_top``, with the new bench cases
+     - 27 of 30 (90%)
+     - 19 of 20, one proved equivalent
+   * - ``dsu_partition``
+     - 14 of 30 (46.7%)
+     - 10 of 20 (50%)
+
+The top's first draw left six survivors. New cases in the existing runs took
+three of them: TAP sequences through Pause-DR and Exit2-DR in the middle of a
+shift, BIST status read right after a core reset and after a second run, a BIST
+start refused while blocks drain with ``CTRL.enable`` already clear, and a
+partition's raw slots churned well past 128 tiles. Left are the input queue's
+credit reset, one collar's reset value, and a lockup latch clock that the RTL's
+empty chains cannot show.
+
+Survivors of the partition's draw (run before the new cases): the collar's fail bit after reset; the fill
+slot's raw address bit; the saturating decrement at zero in one lane; the
+re-encoder's decrement constant; one registered depth bit; the BIST write
+command; the decoder's two-value select; one free-map bit; the lane's zero-depth
+test; the forward message's last beat; two constant-tile compares; the kept
+class of a quadrant; one stencil equal compare; the fill beat count; the
+other-quadrant raw flag; the evict raw beats; the owner fill; one spill-mask
+load; the P6 write of a forward; the issue rule's second-ahead block; the free
+count update; the raw class of a new quadrant; and the collar's BIST select.
+The top's bench sends few blocks to any one partition with the operations and
+encodings these need, so the partition's draw stays in ``signoff/pending``.

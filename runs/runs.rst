@@ -1,0 +1,104 @@
+Runs
+====
+
+One row per run that decided something. Times are UTC on the day of the
+first full-size layout. WNS and TNS are setup at SS in ps, hold is the worst
+hold slack at FF in ps, overflow is the global-route total, DRC is the
+router's count, and area is the core in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - place, RTL 23:35
+     - partition
+     - placed
+     - -140
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 20,339
+     - ``partition_place.rst``
+   * - place, RTL 00:13
+     - partition
+     - placed
+     - +35.9
+     - 0
+     - +0.2
+     - 0
+     - not run
+     - 20,339
+     - ``partition_place.rst``
+   * - place, RTL 02:50
+     - partition
+     - placed
+     - +25.2
+     - 0
+     - +0.1
+     - 0
+     - not run
+     - 20,339
+     - ``partition_place.rst``
+   * - place, spine 65 um, first
+     - top
+     - placed
+     - -201.0
+     - -88,786
+     - +14.5
+     - not recorded
+     - not run
+     - 236,531
+     - ``top_place.rst``
+   * - place, spine 65 um, repair after placement
+     - top
+     - placed
+     - -1.6
+     - -2.3
+     - not recorded
+     - 132,956
+     - not run
+     - 234,432
+     - ``top_place.rst``
+   * - place, spine 90 um
+     - top
+     - placed
+     - -19.0
+     - -25.4
+     - +10.0
+     - 134,694
+     - not run
+     - 256,125
+     - ``top_place.rst``
+   * - clock tree, stock cell list
+     - partition
+     - failed in tree repair
+     - -43 (hold)
+     - not recorded
+     - -43.1
+     - not run
+     - not run
+     - 20,339
+     - ``partition_route_trial.rst``
+   * - clock tree with HB cells, routing, GDS
+     - partition
+     - routed
+     - -38.0
+     - -2,768
+     - -0.46 after tree repair
+     - 0
+     - 0
+     - 20,339
+     - ``partition_route_trial.rst``
+
+Function, models and own checks are recorded in ``function.rst``,
+``own_checks.rst`` and the model-checking note of the documents.
