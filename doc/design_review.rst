@@ -10,7 +10,7 @@ read of the fixed plan worked further cases and found six more faults, which
 were fixed the same way.
 
 Testbench runs are named by their ``test=`` argument, and every one named
-below passes on the current RTL (``runs/function.rst``). The pipeline model and
+below passes on the current RTL (run record "Function sign-off"). The pipeline model and
 the link model are the Murphi models of the partition pipeline and the L2 link,
 both clean at the sizes given in the model-checking note. Physical runs are
 recorded in ``runs/``. A row says "not run yet" where its run needs a stage
@@ -116,7 +116,7 @@ First review
      - One evict bus per half of the spine, chained through the partitions. The
        specification counts about 2,150 wires and sets the spine at 70 um,
        growing toward 90 um if global route overflows.
-     - Global route of the placed top (``runs/top_place.rst``). The spine was
+     - Global route of the placed top (run record "Top placement"). The spine was
        widened to 90 um, where 66 overflow remain in the spine itself. The
        vertical overflow over the partitions (134,694 in all) is open.
    * - 10
@@ -147,7 +147,7 @@ First review
        area.
      - CI floorplan check (``make check-floorplan-partition``) and the
        placement report: 52.0% on a core reset to 202 x 100.7 um from the first
-       synthesized area (``runs/partition_place.rst``).
+       synthesized area (run record "Partition placement").
 
 The same reads found these sound: the sample and result field widths, the
 aggregate capacity of 64 samples per cycle against 32, the tag RAM slots, the

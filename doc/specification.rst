@@ -430,7 +430,7 @@ The outline is set again from the first synthesis, which gave 38,061 cells
 (7,154 flops) of 4,747 um2. With the scan flops and 15% for repair these take
 about 6,006 um2, and with 90 um2 of taps and the macros 11,012 um2, which at 54%
 needs a core of 202 x 101 um in a die of 204 x 103 um. The placed partition
-uses 52.0% of that core (``runs/partition_place.rst``). The figures below keep
+uses 52.0% of that core (run record "Partition placement"). The figures below keep
 the first estimate's names for the macro positions, which did not change.
 
 The macros stand upright at the two short ends, two at each end, with their
@@ -591,7 +591,7 @@ because the other half goes to cell connections, power straps and detours. The
 spine then needs 67 um. The first top placements used 65 um, and their global
 route filled the horizontal layers of the spine (M2, M4 and M6 each over 50%),
 so the spine is 90 um, the most the plan allows. Only 66 overflow remain inside
-it (``runs/top_place.rst``).
+it (run record "Top placement").
 
 The long buses need repeaters. At one large buffer about every 150 um on M6, a
 broadcast bit needs about six (three each way from the centre), and the top
@@ -700,7 +700,7 @@ needs about 540 ps, so the 500 ps hold only where the spine register of an
 outer partition sits at least 50 um out from the centre. Flat timing with both
 clock trees will show it; with ideal clocks and placement parasitics no
 partition-boundary path is among the worst flat paths, which end at a result
-port (``runs/own_checks.rst``). Inside, the partition keeps 909 - 500 - 27 = 382 ps, about 380 ps, for
+port (run record "Own checks on the placed netlists"). Inside, the partition keeps 909 - 500 - 27 = 382 ps, about 380 ps, for
 the path from the pin to its register or from its register to the pin. A pin
 register needs about 150 ps of that (clock to output and one buffer, or a buffer
 and setup), so the placer may keep it some way from its pin. Paths toward the

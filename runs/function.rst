@@ -55,7 +55,7 @@ partition's raw slots churned well past 128 tiles. Left are the input queue's
 credit reset, one collar's reset value, and a lockup latch clock that the RTL's
 empty chains cannot show.
 
-Survivors of the partition's draw (run before the new cases): the collar's fail bit after reset; the fill
+Survivors of the partition's draw, the same before and after the new cases: the collar's fail bit after reset; the fill
 slot's raw address bit; the saturating decrement at zero in one lane; the
 re-encoder's decrement constant; one registered depth bit; the BIST write
 command; the decoder's two-value select; one free-map bit; the lane's zero-depth
