@@ -54,6 +54,10 @@ partition_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/sca
 partition_global_place_key := $(call key,flow/scripts/partition_pins.tcl scripts/scan_stitch.tcl,$(partition_floorplan_key))
 partition_place_key := $(call key,flow/scripts/post_detail_place.tcl,$(partition_global_place_key))
 partition_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl,$(partition_place_key) $(LATE_DONT_USE_CELLS))
+# Repair at global route keeps margins for what detailed routing adds: the
+# first routed partition missed setup by 31.8 ps at SS, and 10 pins were up to
+# 14 ps over the 320 ps slew limit (partition sign-off run).
+partition_route_settings := SETUP_SLACK_MARGIN=20 SLEW_MARGIN=15
 partition_route_key := $(call key,,$(partition_cts_key)$(partition_route_settings))
 partition_final_key := $(call key,flow/scripts/layer_rc.tcl,$(partition_route_key))
 partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition_final_key))
@@ -230,3 +234,20 @@ check-floorplan-top: top-place
 # check must fail on it.
 check-floorplan-bad-case: partition-place
 	! $(call check_floorplan,dsu_partition,tests/cases/floorplan_wrong_pin_side/config.mk,$(PARTITION_RTL),check_floorplan_bad_case)
+
+# ROUTED ECO TRIAL
+# flow/scripts/eco.tcl on a copy of the routed partition under build/eco/, with
+# its own log. It is not yet a stage of the flow: the views and the top are
+# built from the partition as routed.
+eco_build := build/eco/dsu_partition
+ECO_CORES ?= $(NUM_CORES)
+.PHONY: partition-eco-trial
+partition-eco-trial: | $(partition_build)/stamps/route.$(partition_route_key)
+	mkdir -p $(eco_build)/results
+	cp $(partition_build)/results/5_3_fillcell.odb $(partition_build)/results/5_1_grt.sdc $(eco_build)/results/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PARTITION_CONFIG)) \
+		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(eco_build)) RESULTS_DIR=$(abspath $(eco_build))/results \
+		LOG_DIR=$(abspath $(eco_build))/logs REPORTS_DIR=$(abspath $(eco_build))/reports \
+		OBJECTS_DIR=$(abspath $(eco_build))/objects NUM_CORES=$(ECO_CORES) \
+		DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)' VERILOG_FILES='$(abspath $(PARTITION_RTL))' \
+		run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco

@@ -1,12 +1,45 @@
 Function sign-off
 =================
 
-``signoff run --only lock,design,bench,mutants`` at both levels, on the RTL of
-02:50 UTC. The partition is tested where it stands, as the eight copies in the
-top's bench.
+``make function-signoff`` (``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels, 4 jobs) on the frozen RTL
+and the bench of the last commit, run at 18:05 to 19:15 UTC on the second
+day of layout (logs under ``build/signoff/*.function``). The partition is
+tested on its own bench runs and as the eight copies in the top's bench.
 
-Bench
------
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines, branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``dsu_partition``
+     - 13 of 13 items
+     - 100%, 100%
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+   * - ``dsu_top``
+     - 17 of 17 items
+     - 99.61%, 99.52%
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+
+Survivors, as the command printed them: in the partition's control draw,
+``next_beat <= evict_beats`` in the engine stuck at 1; in the top's draw, the
+input queue's credit reset (a collar's ``rst_n`` stuck at 1), the clock of one
+lockup latch stuck at 0 (the RTL's chains are empty, so no bench run shifts
+through it), the inverted reset value of one collar's fail bit, and, in the
+control draw, ``kept_first`` stuck at 1 in the AHB ready logic. Coverage
+leaves out one point under a written exclusion (the engine sequencer's default
+arm).
+
+The sections below are the history of the first runs, on the RTL of 02:50
+UTC on the first day.
+
+Bench, first run
+----------------
 
 All twelve runs end with BENCH PASS, in about 3 s of simulation together.
 
@@ -20,8 +53,8 @@ final flush; the trace showed the model choosing the old draw-state slot for a
 block that legally took the new one inside the commit window of the interface
 document, and the bench's tie rule was corrected.
 
-Mutants
--------
+Mutants, first runs
+-------------------
 
 The first mutants run failed before any mutant was drawn: with no mutant on,
 ``test=random`` failed on the RTL as Yosys reads it ("spill of 00812 with an

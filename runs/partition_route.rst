@@ -1,14 +1,74 @@
 Partition clock tree, routing and GDS
 =====================================
 
-``make partition-abstract`` took the placed partition (RTL of commit 7afbc1e,
-placement unchanged at +25.2 ps) through the clock tree, global and detailed
-routing, the final report and GDS, and wrote its LEF and one Liberty view per
-corner, each in a session of its own, from the routed database with its
-extracted parasitics. Threads were pinned at 8.
+``make partition-abstract`` on the second day of layout, from synthesis, on
+the frozen RTL (commit 7afbc1e), threads pinned at 8, build folder started
+empty. Two changes since the first run, each from the first sign-off run:
+each chain's ``scan_in`` port now gets a port buffer when stitching finds none
+(``port_buffers`` had failed on ``scan_in[11]``, which reached its first
+flop's SI directly and missed hold by 6.4 ps), and the repair at global route
+keeps 20 ps of setup margin and 15% of slew margin (``partition_route_settings``
+in the flow's makefile; the first run missed setup by 31.8 ps and the slew
+limit on 10 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figure
+   * - synthesis to placement
+     - 8.3 min
+     - 12 chains of 596 to 597 flops, no lockup latch
+   * - clock tree and repair
+     - 2.4 min
+     - setup +0.96 ps after repair; 6,094 hold buffers (+6.2% area)
+   * - global route and repair
+     - about 5 min
+     - no overflow, M3 busiest at 37.7%, 409,509 um; 17 buffers and 197
+       resizes for setup (left -8.0 ps), 245 hold buffers
+   * - detailed route
+     - 35.5 min, 18.5 GB peak
+     - 0 violations, 0 antenna violations
+   * - final report and GDS
+     - 4.0 min
+     -
+   * - views (slow, fast, typical, a session each)
+     - 1.4 min
+     -
+
+Final database
+--------------
+
+From ``build/flow/dsu_partition/final_report.txt`` (extracted parasitics read
+for each corner, propagated clock; the flow's SDC leaves ``scan_en`` free, the
+func lines hold it at 0):
+
+.. code-block:: text
+
+   cells 46856 (6634 um2), sequential 7176, scan flops 7154
+   utilization 57.0% of the core (cells, taps and macros)
+   Vt: SLVT 2923, LVT 12059, RVT 31874, SLVT 6.2% of cells
+   setup slow: WNS 0.0 ps (worst slack 3.0)
+   hold slow: WNS -15.3 ps, TNS -30.8 ps
+   hold fast: WNS -16.0 ps, TNS -195.0 ps
+   func mode, hold slow: WNS -4.6 ps
+   func mode, hold fast: WNS -7.6 ps
+
+Setup now holds at SS with 3.0 ps to spare. Hold misses by up to 16 ps after
+detailed routing, though repair at global route left 10 ps of margin: the
+worst endpoints are a pipeline flop's SI and the engine's evict data
+registers (``excerpts/dsu_partition_final_hold_endpoints.txt``). The clock
+tree spans 161 ps (the forward queue's clock gates) to 376 ps at SS.
+
+First run
+---------
+
+The first run, on the first day of layout, from the same RTL on the placement
+of that day.
 
 Clock tree and hold
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 From the tree on, the HB delay cells are free for hold repair (the flow's
 ``LATE_DONT_USE_CELLS``). The port budgets were read again after the tree with
@@ -26,7 +86,7 @@ clock gates. Each gate drives 485 flops, so its own clock pin sits about
 150 ps earlier on the tree than the flops that compute its enable.
 
 Routing
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +103,7 @@ Routing
      - 0 pin and 0 net violations
 
 Final database
---------------
+~~~~~~~~~~~~~~
 
 From ``build/flow/dsu_partition/final_report.txt`` (extracted parasitics for
 each corner, propagated clock, the flow's SDC with ``scan_en`` free):

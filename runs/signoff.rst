@@ -1,34 +1,53 @@
-Partition sign-off run
-======================
+Sign-off runs
+=============
 
-``signoff run signoff/dsu_partition.toml`` ran whole on the routed partition
-(partition routing record) while the bench was being extended, in 93 minutes
-on 4 jobs. Excerpt: ``excerpts/dsu_partition_signoff.txt``.
+Partition
+---------
+
+``signoff run signoff/dsu_partition.toml -j 4 --record`` ran whole on the
+routed partition of the second day (partition routing record), in 86 minutes,
+and wrote ``runs/signoff.csv``. The shift IR variant (``signoff run
+signoff/dsu_partition_shift.toml --only power,ir``) ran after it on the same
+database. Excerpt: ``excerpts/dsu_partition_signoff.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, design, bench, coverage, size, equiv, rtl, crossings, placement, macros, grid, routing, lvs, drc, power, ir, parasitics, corners, clocks, sdc, constrained, exceptions
+   * - lock, placement, grid, size, structure, design, equiv, crossings, lvs, macros, parasitics, corners, bench, routing, power, coverage, rtl, drc, mutants, exceptions, clocks, constrained, sdc
      - pass
    * - slack
-     - setup -31.8 ps at SS in func, capture and mbist (44 of 14,818 endpoints), hold -6.4 ps at SS on ``scan_in[11]`` to ``u_pipeline.s6_modifies/SI``
-   * - electrical
-     - slew over 0.32 ns on 10 pins at SS and 29 at FF, worst 0.334 ns
-   * - structure
-     - nine constant result bits not yet listed; the reserved bits 63:55 are now under ``[[allow]]`` and the check passes (``--only structure`` afterwards)
-   * - gatesim
-     - failed from random starts: the bench judged the L2 evict channel before the reset had acted. The bench now ignores the L2 pins until then; 18 of 20 then passed, and the BIST fault run missed its macro because the netlists escape and prefix flattened names. The macro models now match such names. Not yet run again.
-   * - mutants
-     - caught 30 of 30 and 19 of 20; the check failed only because the pending rows had nothing left under them, and they are removed
-   * - record
-     - no row in ``runs/signoff.csv`` yet (needs a run with ``--record``)
+     - open: setup met in every mode and corner (+3.0 ps at SS in func, capture
+       and mbist); hold -6.2 ps at SS, -6.1 ps at TT and -9.3 ps at FF in every
+       mode, all on one endpoint, ``scan_in[10]`` to
+       ``u_pipeline.s4_depth[89]/SI``
+   * - ir
+     - fail: VDD passes; VSS drops 0.423% (2.96 mV, at a clock buffer) against
+       the partition's 0.4%
+   * - electrical, gatesim, record
+     - every item of the design passed (slew, port buffers, all 20 netlist
+       simulations including the BIST fault run); each failed only on its
+       stale pending row, since removed
+   * - frozen, antenna, rebuilt, levels, goals, faults
+     - not applicable, as the command states
 
-Figures: power 36.4 mW on the workload (macros 30.7 mW), static drop 0.372%
-(2.61 mV) against the partition's 0.4%, no DRC marker, no router violation,
-lines 99.7% and branches 99.7% (100% with the bench of the last commit), clock
-latency 334 ps and skew 49 ps at SS, port skew 25.7 ps, utilization 57.0%.
+Figures from ``build/signoff/dsu_partition/report.json``: 46,856 cells of
+6,634 um2, utilization 57.0%, power 36.5 mW on the workload (macros 30.7 mW),
+clock latency 336 ps and skew 47 ps at SS, port skew 26.8 ps, clock slew
+42.7 ps, no DRC marker, no router violation, lines and branches 100%, mutants
+30 of 30 and 19 of 20.
 
-Not run: the top's sign-off (any mode), the shift IR variants of both levels,
-and a whole partition run on the final bench.
+Shift IR variant: 30.5 mW and a static drop of 0.215% (1.51 mV), within 0.4%.
+The worse of the two partition figures is the workload's 0.423%.
+
+The changes from the first run (first day, on 4 jobs, 93 minutes): the slew
+and port-buffer misses and the 31.8 ps setup miss are gone, after the port
+buffer on every ``scan_in`` and the margins of the repair at global route; the
+static drop rose from 0.372% to 0.423% with the routing of this run, and hold
+misses by up to 9.3 ps where the first run missed by 6.4 ps.
+
+The hold miss comes from detailed routing: the flow's repair at global route
+left 10 ps of margin. A trial of the routed-database ECO (``make
+partition-eco-trial``, ``flow/scripts/eco.tcl``) is the way to it; see the
+ECO record.

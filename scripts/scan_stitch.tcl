@@ -139,10 +139,31 @@ if {[dict size $head_markers]} {
     }
 } else {
     for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-        set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set scan_in [$port getNet]
         set loads [$scan_in getITerms]
         if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             set scan_in [[signal_output [[lindex $loads 0] getInst]] getNet]
+        } else {
+            # buffer_ports skips a port that nothing reads yet, and a chain
+            # that starts on the port net leaves its first flop without a port
+            # buffer (sign-off's port_buffers item failed on scan_in[11]). A
+            # new buffer at the port takes the chain and any other loads.
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+            set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+            foreach load $loads {
+                $load disconnect
+                $load connect $buffered
+            }
+            [lindex [signal_inputs $buffer] 0] connect $scan_in
+            [signal_output $buffer] connect $buffered
+            set core [$block getCoreArea]
+            set pin [$port getBBox]
+            set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+            set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set scan_in $buffered
         }
         lappend starts $scan_in
         lappend ends [list port [$block findBTerm "scan_out\[$chain\]"]]

@@ -12,3 +12,9 @@ source constraints/dsu_top/crossings.sdc
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 # The hold check stays on the launch edge.
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# The crossing bounds of one core period between clk and hclk (clock
+# crossings) would take scan_en's paths to hclk and tck flops too, and hold
+# its broadcast to 455 ps after the port budget. scan_en keeps its four core
+# periods into every domain, for the reason above.
+set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en] -to [get_clocks {hclk tck}]
