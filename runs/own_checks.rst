@@ -1,15 +1,85 @@
-Own checks on the placed netlists
-=================================
+Own checks
+==========
 
 The project's own scripts cover what ``signoff`` does not: the scan shift
 simulation, BIST through the TAP on the netlist, flat timing across the
-hierarchy, and the level figures. They ran on the placed databases
-(``NETLIST_STAGE=3_place``) of the partition placement with RTL of 02:50 and
-the top placement with the 90 um spine. Each script fails on its bad input in
-``tests/cases`` (``make scripts-faults``).
+hierarchy, and the level figures. They ran on the routed databases of the
+second day (``NETLIST_STAGE=6_final``) and, on the first day, on the placed
+databases (``NETLIST_STAGE=3_place``). Each script failed on its bad input in
+``tests/cases`` (``make scripts-faults``) on the placed databases of the first
+day; that run was not repeated on the routed ones.
+
+Routed netlists, second day
+---------------------------
+
+``make scan-shift mbist-netlist level-checks NETLIST_STAGE=6_final`` and
+``make flat-sta NETLIST_STAGE=6_final`` on the second day's routed databases
+of both levels (partition and top routing records), from 22:00 UTC. Logs:
+``build/logs/own_checks.log`` and ``build/logs/flat_sta.log``.
+
+.. code-block:: text
+
+   scan dsu_partition parallel: 12 of 12 chains shift with the map's length and polarity: PASS
+   scan dsu_partition chains: 12 chains of 596 to 597 flops, balance 1.0017 (limit 1.02): PASS
+   scan dsu_top parallel: 104 of 104 chains shift with the map's length and polarity: PASS
+   scan dsu_top top chains: 8 chains of 1093 to 1094 flops, balance 1.0009 (limit 1.02): PASS
+   scan dsu_top concatenated: 8 of 8 chains shift with the map's length and polarity: PASS
+   scan dsu_top concatenated chains: 8 chains of 8247 to 8248 flops, balance 1.0001 (limit 1.02): PASS
+   mbist 6_final clean run: done 1 pass 1 refused 0, busy seen 1, fail map 00000000 (none): PASS
+   mbist 6_final stuck bit 0 in mbist_netlist_tb.dut.u_part5.u_mask_ram.u_macro: done 1 pass 0,
+     fail map 00200000 names u_part5 mask/plane RAM (expected 00200000, u_part5 mask/plane RAM): PASS
+   level dsu_partition 6_final: SLVT share 6.2% (2923 of 46856 cells), limit 35%: PASS
+   level dsu_partition 6_final: utilization 57.0% (cells 6634 um2, taps 49 um2, SRAMs 4916 um2 over 20339 um2 of core), limit 54%: FAIL
+   level dsu_partition 6_final SS: insertion delay at 2583 port registers 160.6 to 378.0 ps, skew 217.4 ps, limit 45.5 ps: FAIL
+   level dsu_partition 6_final FF: insertion delay at 2583 port registers 102.0 to 245.7 ps, skew 143.7 ps, limit 45.5 ps: FAIL
+   level dsu_top 6_final: SLVT share 10.6% (5866 of 55369 cells), limit 35%: PASS
+   level dsu_top 6_final: channels 9.97 to 10.08 um, limit 12.0 um: PASS
+   level dsu_top 6_final SS: u_part0 port registers at -182.1 to 35.3 ps from the top's mean of 889.0 ps (clock pin 546.3 ps), limit 45.5 ps: FAIL
+   (u_part1 to u_part7 alike: -168.5 to +91.9 ps at SS, -100.8 to +90.6 ps at FF)
+
+The scan chains shift on the routed netlists in both configurations at both
+levels, with the TAP clock's flops now off the chains, and BIST through the
+TAP passes all 32 macros and names the macro with the stuck bit. The
+partition's port registers spread over 217 ps of tree at SS, since the input
+queue's and forward queue's gated branches sit at the two ends of the tree;
+the top's tree does not align the partitions' port registers with its own
+flops either.
+
+Flat timing links the top with the partition netlist for all eight copies,
+each level with its extracted SPEF (the partition's by ``-path`` for each
+copy), propagated clocks, each mode and corner in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup at SS
+     - worst hold at SS
+     - worst hold at FF
+     - hold inside the partitions at FF
+   * - func, capture, mbist
+     - -516.3 ps, ``u_part0/u_queue.g_entry[3].entry[300]``
+     - -107.8 ps, ``u_distributor`` block registers
+     - -131.3 ps, ``u_distributor`` block registers
+     - -20.2 ps flat against +1.4 ps alone (``u_part0/u_engine.evict_out_data[67]/SI``)
+   * - shift
+     - +106.5 ps
+     - -759.1 ps, ``u_control.u_request_sync.first``
+     - -511.5 ps, the same flop
+     - +3.2 ps
+
+In shift the tester runs ``clk`` and ``hclk`` from one source, so the AHB
+request into its synchronizer is timed as a synchronous path, and the top's
+``clk`` tree, about 1 ns deep at the spine, is late against ``hclk``'s 150 ps.
+Inside the partitions, hold reads 21.6 ps worse flat than alone where the
+top's tree reaches a copy's clock pin with other slew than the partition's
+view assumed.
+
+Placed netlists, first day
+--------------------------
 
 Scan shift
-----------
+~~~~~~~~~~
 
 ``make scan-shift`` sets the configuration through the TAP, shifts a pattern
 through every chain with ``scan_en`` high, and checks each chain's length and
@@ -32,7 +102,7 @@ chains again; with ``tck`` pulsed beside ``clk`` as a diagnostic, all 104 and
 all 8 chains shift with the map's lengths, so the stitching itself holds.
 
 BIST through the TAP
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make mbist-netlist`` runs March C- through the TAP on the placed netlists of
 both levels with the macro models.
@@ -44,7 +114,7 @@ both levels with the macro models.
      fail map 00200000 names u_part5 mask/plane RAM (expected 00200000, u_part5 mask/plane RAM): PASS
 
 Level figures
--------------
+~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -57,7 +127,7 @@ Port-register skew and insertion delay are not measured: they need a clock
 tree.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-sta`` links the top with the partition netlist for all eight
 copies, with placement parasitics of each level and ideal clocks, each mode and

@@ -100,8 +100,6 @@ router's count, and area is the core in um2.
      - 20,339
      - ``partition_route_trial.rst``
 
-Function, models and own checks are recorded in ``function.rst``,
-``own_checks.rst`` and the model-checking note of the documents.
    * - place, pins spread over the middle partitions
      - top
      - placed
@@ -142,3 +140,26 @@ Function, models and own checks are recorded in ``function.rst``,
      - 0
      - 256,125
      - ``top_route.rst``
+   * - second day, from synthesis: scan_in port buffers, repair margins at global route
+     - partition
+     - GDS, signoff run
+     - +3.0
+     - 0
+     - -16.0 (SS -15.3; sign-off -9.3)
+     - 0
+     - 0
+     - 20,339
+     - ``partition_route.rst``, ``signoff.rst``
+   * - second day, from synthesis: scan_en bound into hclk and tck
+     - top
+     - GDS, signoff run
+     - -420.0 (func)
+     - -605,041
+     - -130.3 (func)
+     - 0
+     - 0
+     - 256,125
+     - ``top_route.rst``, ``signoff.rst``
+
+Function, models and own checks are recorded in ``function.rst``,
+``own_checks.rst`` and the model-checking note of the documents.

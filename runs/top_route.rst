@@ -1,13 +1,76 @@
 Top clock tree, routing and GDS
 ===============================
 
-``make top-final`` took the top placed with its sample and L2 pins in the
-middle channels (top placement record, last run) through the clock tree,
-global and detailed routing, the final report and GDS, with the views of the
-routed partition. Threads were pinned at 8.
+``make top-final`` on the second day of layout, from synthesis, with the views
+of that day's routed partition (partition routing record), threads pinned at
+8, build folder started empty. One change since the first run: in the flow's
+SDC, ``scan_en`` keeps its four core periods into ``hclk`` and ``tck`` flops
+too. The crossing bound of one core period between ``clk`` and ``hclk`` had
+taken those paths and held the broadcast to 455 ps, and the first run's
+repair after the tree and at global route worked on nothing else (-706 ps at
+``u_ahb.request_state[71]/SE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figure
+   * - synthesis, floorplan
+     - 2.2 min
+     -
+   * - global placement, placement
+     - 16.4 min
+     - placed: setup -38.8 ps at SS, hold -43.6 ps at FF, global-route
+       overflow 191 (top placement report)
+   * - clock tree and repair
+     - 14.9 min
+     - setup left at -259 ps (2,046 endpoints, worst at
+       ``u_collector.u_port0.u_output.u_icg`` ENA); 8,613 hold buffers, hold
+       left at -50 ps (RSZ-0064)
+   * - global route (repair skipped, as in the flow's makefile), detailed route
+     - 116 min, 22.4 GB peak
+     - no overflow, 31.4% of the resources; 0 router violations
+   * - final report and GDS with the partition's GDS merged
+     - 10.4 min
+     -
+
+Final database
+--------------
+
+From ``build/flow/dsu_top/final_report.txt`` (extracted parasitics for each
+corner, propagated clock, partitions by their routed views;
+``excerpts/dsu_top_final_report.txt``):
+
+.. code-block:: text
+
+   cells 55369 (8266 um2), sequential 9064, scan flops 8746
+   utilization 68.9% of the core (cells, taps and macros)
+   Vt: SLVT 5866, LVT 26310, RVT 23193, SLVT 10.6% of cells
+   func mode, setup slow: WNS -420.0 ps, TNS -605041.1 ps
+   func mode, setup fast: WNS -104.5 ps
+   func mode, hold slow: WNS -75.3 ps
+   func mode, hold fast: WNS -130.3 ps, TNS -88957.0 ps
+
+The worst setup paths run from the distributor's stream registers to the
+partitions' sample pins (``excerpts/dsu_top_final_worst_path.txt``): the launch
+clock arrives at 1,030 ps and the partition's clock pin at 484 ps, so the tree
+takes 546 ps of the 420 ps miss, and the data crosses half the die through six
+buffers in 772 ps. The tree reaches up to 1,200 ps at the spine's flops and
+lockup latches and 493 ps at the partition pins
+(``excerpts/dsu_top_final_clock_skew.txt``), where the partitions' own 336 ps
+should have left about 336 ps between the two. The worst hold endpoints are
+the distributor's block registers (-173 ps at FF over all modes;
+``excerpts/dsu_top_final_hold_endpoints.txt``). The top's tree is the first
+thing to mend; setup and hold closure at the top are far off.
+
+First run
+---------
+
+The first run, on the first day of layout, with the partition's first views.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree builder read the partition's insertion delay from its Liberty view
 (330 ps at SS) and tapped the eight clock pins early. After the tree, setup
@@ -16,7 +79,7 @@ repair stopped at -706 ps on scan-enable paths
 left -26 ps (RSZ-0064).
 
 Routing
--------
+~~~~~~~
 
 Repair at global route worked on the same scan-enable paths: after an hour
 it stood at -760 ps setup and TNS -213 ns (4,951 endpoints), so it was
@@ -36,7 +99,7 @@ stopped. The flow takes the top to detailed routing without that repair
      - written, with the partition's GDS merged
 
 Final database
---------------
+~~~~~~~~~~~~~~
 
 From ``build/flow/dsu_top/final_report.txt`` (extracted parasitics, propagated
 clock, partitions by their routed views):

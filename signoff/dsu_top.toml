@@ -45,10 +45,10 @@ sdc = ["constraints/dsu_top/mbist.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_scan.gen_top_lockup*/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "top flops are swapped for scan flops and stitched into eight chains after placement"
+reason = "top flops are swapped for scan flops and stitched into eight chains after placement; each top chain's lockup latch then takes its chain's last flop instead of the empty chain of the RTL, and feeds only scan paths (a partition's first SI, scan_out), so its input is held in both netlists"
 
 # CROSSINGS
 # Clock domains are clk, hclk and tck, with a reset pin each (specification,
@@ -86,6 +86,12 @@ from = ["u_mbist.done", "u_mbist.pass", "u_mbist.refused", "u_mbist.status_busy"
 reason = "BIST status for MBIST_STATUS, each bit a register synchronized into tck on its own; the fail map is sticky and changes only while busy is high"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ahb.request_state"]
+to = ["u_scan.gen_top_lockup*"]
+reason = "scan chain from the last hclk flop of a top chain into its lockup latch on clk: the latch passes the bit only while the chains shift, when the tester runs clk and hclk from one source; outside shift it feeds only the next chain flop's SI, which scan_en low leaves unused"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_state", "u_ahb.request_data", "u_ahb.request_offset", "u_ahb.request_write"]
 reason = "AHB staging registers, held from the request edge until the acknowledge returns; the core takes them on the synchronized request"
@@ -105,6 +111,18 @@ reason = "scan configuration, written through the TAP with clk stopped before th
 what = "constant_output"
 names = ["res0_data[55]", "res0_data[56]", "res0_data[57]", "res0_data[58]", "res0_data[59]", "res0_data[60]", "res0_data[61]", "res0_data[62]", "res0_data[63]", "res1_data[55]", "res1_data[56]", "res1_data[57]", "res1_data[58]", "res1_data[59]", "res1_data[60]", "res1_data[61]", "res1_data[62]", "res1_data[63]"]
 reason = "reserved bits 63:55 of the result word, zero by the interface's result format"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["u_scan.gen_partition_lockup*", "u_scan.gen_top_lockup*", "scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), one where a chain passes into or out of a partition and where a top chain changes clock domain; transparent on the low phase, so the next segment takes the bit half a cycle later"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "smp0_data[442]", "smp0_data[443]", "smp0_data[444]", "smp0_data[445]", "smp0_data[446]", "smp0_data[447]", "smp1_data[442]", "smp1_data[443]", "smp1_data[444]", "smp1_data[445]", "smp1_data[446]", "smp1_data[447]"]
+reason = "by the interface: NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so htrans[1] alone decides; the widest register field ends at bit 26, so hwdata[31:27] is never stored; sample bits 447:442 are reserved and ignored on input"
 
 # SCAN PORT BUDGETS
 # The tester drives scan_en and scan_in half a core period ahead of the edge
