@@ -117,8 +117,10 @@ First review
        specification counts about 2,150 wires and sets the spine at 70 um,
        growing toward 90 um if global route overflows.
      - Global route of the placed top (run record "Top placement"). The spine was
-       widened to 90 um, where 66 overflow remain in the spine itself. The
-       vertical overflow over the partitions (134,694 in all) is open.
+       widened to 90 um, and the sample and L2 pins moved into the middle
+       channels; the placed top then overflowed by 191 and the routed top's
+       global route by none, with no detailed-route violation (run record
+       "Top clock tree, routing and GDS").
    * - 10
      - Interleaved bumps halve each rail's bumps and double the current per
        bump. Scaled from the kit's recorded case, the top's drop is 1.8% to
@@ -127,7 +129,10 @@ First review
      - Each rail on its own 50 um grid, VSS offset by 25 um, each bump fed over
        its pad. The share at peak is 2.0% for the top and 0.4% for a partition.
      - ``signoff`` ir at both levels, with functional and shift activity, and
-       the sum held to 2.4%. Not run yet: it needs the routed levels.
+       the sum held to 2.4%. Run on the routed levels (run record "Sign-off
+       runs"): the partition drops 0.423% on the workload and 0.215% in
+       shift, the top 5.88% in both, so the sum of 6.3% misses by far. The
+       drop sits over the partitions; its cause is not yet analysed.
    * - 11
      - Only the partition-facing spine registers were balanced to the
        partition's insertion delay. At the fast corner about 1,234 bits then
@@ -136,8 +141,11 @@ First review
      - The partition clock pins are tapped early by the partition's insertion
        delay, so every register sees one latency.
      - Flat timing across the hierarchy at FF (``make flat-sta``), with the
-       hold buffer count. Run on the placed levels with ideal clocks only; the
-       run with both trees is not made yet.
+       hold buffer count. On the routed levels with both trees (run record
+       "Own checks"), hold misses by 131 ps at FF and the top's tree puts the
+       spine flops up to 1,200 ps against about 550 ps at the partition clock
+       pins, so the balance this row asks for is not reached; the top used
+       8,613 hold buffers.
    * - 12
      - A 180 x 90 um partition holds 8,815 um2 over 16,200 um2, which is 54.4%
        with no margin and 56% with 1 um margins.

@@ -50,5 +50,7 @@ results=build/eco/dsu_partition/results -D stage=5_route`` on the result:
 
 So the repair closes the partition's timing, but the database that the script
 writes does not pass the routing rules, although the router counted no
-violation. The cause is not found; the script stays a trial until it is. The
-flow's own routed database passes the same check.
+violation. The flow's own routed database of the same stage passes the same
+check (``signoff run signoff/dsu_partition.toml --only routing -D
+stage=5_route``, 6 of 6 items). The cause is not found; the script stays a
+trial until it is.

@@ -13,9 +13,10 @@ hooks, with full scan and memory BIST.
 ![dsu_top routed](runs/dsu_top_routed.png)
 
 The layout is not signed off. Both levels are routed to GDS at full size on the
-designed floorplan (`runs/partition_route.rst`, `runs/top_route.rst`). The
-partition has had a whole `signoff run` (`runs/signoff.rst`); the top has not,
-and its timing is far from closed.
+designed floorplan (`runs/partition_route.rst`, `runs/top_route.rst`), and
+each has had a whole `signoff run` in all four modes, with a shift IR variant
+(`runs/signoff.rst`). The partition misses hold by 9.3 ps and its IR share by
+0.023 points; the top's clock tree, timing and IR are far from closed.
 
 RTL freeze: the RTL of commit 7afbc1e (`rtl/`) is frozen. Later RTL changes
 need a reason from a report, a review or a failing test.
@@ -27,29 +28,31 @@ table. Layout figures come from the routed databases of RTL 7afbc1e.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, partition sign-off run |
+| samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, partition and top sign-off runs |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
 | sample-to-mask latency | at most 17 cycles | 13 | bench `test=latency` |
-| setup at SS, partition (routed, extracted) | slack at least 0 | -31.8 ps (func, capture, mbist) | `runs/signoff.rst` |
-| hold, partition (routed, extracted) | slack at least 0 | -6.4 ps at SS, +2.4 ps at FF | `runs/signoff.rst` |
-| setup at SS, top (routed, flow's report) | slack at least 0 | -481.3 ps in func mode | `runs/top_route.rst` |
-| hold at FF, top (routed, flow's report) | slack at least 0 | -154.4 ps in func mode | `runs/top_route.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | +3.0 ps (func, capture, mbist) | `runs/signoff.rst` |
+| hold, partition (routed, sign-off) | slack at least 0 | -6.2 ps at SS, -9.3 ps at FF (one endpoint); +3.3 ps after the ECO trial | `runs/signoff.rst`, `runs/eco_trial.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -420.0 ps in func | `runs/signoff.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -129.9 ps at FF in func | `runs/signoff.rst` |
+| flat timing across the levels (routed) | slack at least 0 | setup -516.3 ps at SS, hold -131.3 ps at FF, shift hold -759.1 ps | `runs/own_checks.rst` |
 | partition utilization | 54% | 52.0% placed, 57.0% routed | `runs/partition_route.rst` |
-| top channels | at most 12 um | 10 um by construction; not measured on the routed top | `runs/own_checks.rst` (placed) |
-| SLVT share | at most 35% of cells | partition 6.1%, top 9.1% (routed) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| scan chain balance | within 2% at each level | partition 1.0017 at 6_final (12 of 12 chains shift); top 8 chains of 1,093 to 1,094 flops, not simulated routed | `runs/partition_route.rst`, `runs/top_place.rst` |
-| static IR, partition share | at most 0.4% at peak | 0.372% (2.61 mV) on the workload; shift variant not run | `runs/signoff.rst` |
-| static IR, top share | at most 2.0% at peak | not run | open |
-| BIST through the TAP on the netlist | all 32 macros pass, stuck bit named | placed netlists only | `runs/own_checks.rst` |
-| coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.5% | bench sign-off runs |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 19, top 27 and 19 | bench sign-off runs |
-| cells, partition | 26,000 planned, 52,000 ceiling | 38,057 synthesized, 46,737 routed | `runs/signoff.rst` |
-| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 53,630 routed | `runs/top_route.rst` |
+| top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
+| SLVT share | at most 35% of cells | partition 6.2%, top 10.6% (routed) | `runs/own_checks.rst` |
+| port-register skew | within 45.5 ps | partition 217.4 ps at SS; top -182 to +92 ps from its mean | `runs/own_checks.rst` |
+| scan chain balance | within 2% at each level | partition 1.0017, top 1.0009, concatenated 1.0001; every chain shifts on the routed netlists in both configurations | `runs/own_checks.rst` |
+| static IR, partition share | at most 0.4% at peak | 0.423% (2.96 mV) on the workload, 0.215% in shift | `runs/signoff.rst` |
+| static IR, top share | at most 2.0% at peak | 5.88% on the workload and in shift (sum with the partition 6.3% against 2.4%) | `runs/signoff.rst` |
+| BIST through the TAP on the netlist | all 32 macros pass, stuck bit named | pass on the routed netlists | `runs/own_checks.rst` |
+| coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.5% | `runs/function.rst` |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 19, top 27 and 19 | `runs/function.rst` |
+| cells, partition | 26,000 planned, 52,000 ceiling | 38,057 synthesized, 46,856 routed | `runs/signoff.rst` |
+| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 55,369 routed | `runs/top_route.rst` |
 
-What is open is listed in `signoff/pending` with its figure. Not yet run: the
-top's `signoff run`, both shift IR variants to the end, flat timing and the
-scan and BIST simulations on the routed netlists, and a repair of the routed
-databases (a trial rerouted every net and was dropped).
+What is open is listed in `signoff/pending` with its figure. The routed
+databases are not repaired in the flow yet: the ECO trial on the partition
+closed its timing but wrote wiring that fails the routing rules
+(`runs/eco_trial.rst`).
 
 ## Using it
 
@@ -65,7 +68,8 @@ which is the project's sign-off.
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, routing, final report and GDS; the partition's views from its routed database |
 | `make signoff` | both levels to GDS, `signoff run` on each (partition first), the shift IR variants and the own checks on the routed netlists; hours |
-| `make scan-shift`, `make mbist-netlist`, `make flat-sta`, `make level-checks` | the project's own checks on the netlists |
+| `make scan-shift`, `make mbist-netlist`, `make flat-sta`, `make level-checks` | the project's own checks on the netlists (`NETLIST_STAGE=6_final` for the routed ones) |
+| `make partition-eco-trial` | the routed-database repair on a copy of the routed partition under `build/eco/`; not a stage of the flow yet |
 
 `build/` may be a link to a cache folder. A flow stage is redone when the
 content of its inputs changes, not their dates.
