@@ -29,7 +29,9 @@ top_build := $(FLOW_BUILD)/dsu_top
 
 # ORFS IN A BUILD FOLDER
 # $(call orfs,LEVEL,CONFIG,RTL[,DONT_USE])
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each call names several steps, and each step reads the database of the one
+# before, so the call runs them one at a time even under make -j.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(2)) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
@@ -70,8 +72,8 @@ partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition
 
 top_synth_key := $(call key,$(TOP_RTL) $(TOP_CONFIG) $(wildcard constraints/dsu_top/*.sdc),$(TOP_RTL) $(DONT_USE_CELLS) $(NUM_CORES))
 partition_views := $(addprefix $(partition_build)/results/,dsu_partition.lef dsu_partition_slow.lib dsu_partition_fast.lib)
-top_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_channels.tcl flow/scripts/top_regions.tcl flow/scripts/top_pdn.tcl $(wildcard $(partition_views)),$(top_synth_key))
-top_global_place_key := $(call key,flow/scripts/top_pins.tcl scripts/scan_stitch.tcl,$(top_floorplan_key))
+top_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl $(wildcard $(partition_views)),$(top_synth_key))
+top_global_place_key := $(call key,flow/scripts/top_pins.tcl flow/scripts/top_post_global_place.tcl flow/scripts/top_regions.tcl scripts/scan_stitch.tcl,$(top_floorplan_key))
 top_place_key := $(call key,flow/scripts/post_detail_place.tcl,$(top_global_place_key))
 top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/top_pre_cts.tcl flow/scripts/top_clock_tree.tcl flow/scripts/top_post_cts.tcl,$(top_place_key) $(LATE_DONT_USE_CELLS))
 # Repair at global route. The first top's repair there worked on scan-enable

@@ -69,7 +69,7 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_post_global_place.tcl
 export ASYNCHRONOUS_PORTS = rst_n hresetn tap_trst_n
 export SLVT_LIMIT = 0.35
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl

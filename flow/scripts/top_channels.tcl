@@ -24,4 +24,3 @@ odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $spine_bottom
 odb::dbBlockage_create $block [$die xMin] $spine_top [$die xMax] [$die yMax]
 puts "Channels: $removed rows removed, placement blocked below [expr {$spine_bottom / double($dbu)}] um and above [expr {$spine_top / double($dbu)}] um"
 
-source flow/scripts/top_regions.tcl

@@ -1,10 +1,15 @@
-# UNIT REGIONS
+# UNIT PLACEMENT
 # The outer partitions' buses pass a spine stage at the middle of each half,
 # on the centre side of those partitions' data pins, so that no one-cycle path
 # crosses more than about 250 um of spine. The collector's arbiter, candidate
 # and wait registers drive the east-edge skid buffers, so they go to the east
-# end of the centre units. Each group is an inclusive region: its members stay
-# inside it, and repeaters may pass through.
+# end of the centre units, and the distributor and the rest of the collector
+# stand at the centre. The global placer spread the stages' flops along
+# their wires, from 57 to 457 um for the west stage, and with the units as
+# placement regions it diverged (GPL-0304), since it counts the partitions
+# against each region's room. So the units' cells are moved into their boxes
+# after global placement, keeping their order in x and in y, and detailed
+# placement legalizes them there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {round(($::env(EDGE_MARGIN) + $::env(PARTITION_HEIGHT)) * $dbu)}]
@@ -32,10 +37,14 @@ proc data_pin_range {name} {
     return [list $low $high]
 }
 
-proc unit_region {name x_low x_high patterns} {
-    global block spine_bottom spine_top dbu
+proc place_unit {name x_low x_high y_low y_high patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set members {}
     foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            continue
+        }
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lappend members $inst
@@ -43,27 +52,58 @@ proc unit_region {name x_low x_high patterns} {
             }
         }
     }
-    if {![llength $members]} {
+    set count [llength $members]
+    if {!$count} {
         error "top_regions: no cells match $patterns"
     }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_low $spine_bottom $x_high $spine_top
-    foreach inst $members {
-        $region addInst $inst
+
+    # Rank in x and in y, then spread the ranks over the box
+    set by_x [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
+    set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]]
+    set margin [expr {2 * $dbu}]
+    set width [expr {$x_high - $x_low - 2 * $margin}]
+    set height [expr {$y_high - $y_low - 2 * $margin}]
+    set index 0
+    foreach entry $by_x {
+        set x([lindex $entry 0]) [expr {$x_low + $margin + round(($index + 0.5) * $width / $count)}]
+        incr index
     }
-    puts [format "Region %s: %d cells, x %.1f to %.1f um" $name [llength $members] \
-        [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}]]
+    set index 0
+    foreach entry $by_y {
+        set y([lindex $entry 0]) [expr {$y_low + $margin + round(($index + 0.5) * $height / $count)}]
+        incr index
+    }
+    set moved 0
+    foreach inst $members {
+        lassign [$inst getLocation] old_x old_y
+        if {$old_x < $x_low || $old_x > $x_high || $old_y < $y_low || $old_y > $y_high} {
+            incr moved
+        }
+        $inst setLocation $x($inst) $y($inst)
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "Unit %s: %d cells placed in x %.1f to %.1f um (%d were outside)" $name $count \
+        [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] $moved]
 }
 
 # Spine stages
 set west_pins [data_pin_range u_part0]
 set west_inner [[[$block findInst u_part1] getBBox] xMin]
-unit_region stage_west [lindex $west_pins 1] [expr {$west_inner + 10 * $dbu}] {u_stage_west.*}
+place_unit stage_west [lindex $west_pins 1] [expr {$west_inner + 10 * $dbu}] \
+    $spine_bottom $spine_top {u_stage_west.*}
 set east_pins [data_pin_range u_part3]
 set east_inner [[[$block findInst u_part2] getBBox] xMax]
-unit_region stage_east [expr {$east_inner - 10 * $dbu}] [lindex $east_pins 0] {u_stage_east.*}
+place_unit stage_east [expr {$east_inner - 10 * $dbu}] [lindex $east_pins 0] \
+    $spine_bottom $spine_top {u_stage_east.*}
+
+# Centre units
+# The distributor's spine registers and the collector's buffers belong at the
+# spine centre. Left to the placer, the distributor spread from 117 to 650 um,
+# each 32-flop clock gate served registers up to 500 um apart, and the gates'
+# enables missed setup by up to 585 ps after the tree.
+place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
+    $spine_bottom $spine_top {u_distributor.* u_collector.*}
 
 # Collector outputs
-unit_region collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $dbu}] \
-    {u_collector.u_candidate* u_collector.u_wait* u_collector.candidate* u_collector.wait*}
+place_unit collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $dbu}] \
+    $spine_bottom $spine_top {u_collector.u_candidate* u_collector.u_wait* u_collector.candidate* u_collector.wait*}
