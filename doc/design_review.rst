@@ -265,7 +265,8 @@ positions through it. Its findings and what was decided are below. The
      - Only the outer partitions (``u_part0``, ``u_part4``, ``u_part3``,
        ``u_part7``) pass a stage, on the centre side of their pins. The inner
        ones tap the centre's buses as before.
-     - ``test=latency`` (15 cycles outer, 13 inner); top placement and
+     - ``test=latency`` (15 cycles outer, 13 inner, with the pin registers of
+       the next review); top placement and
        global route
    * - 2
      - A valid-gated register on the evict OR chain keeps the last beat of one
@@ -386,3 +387,73 @@ positions through it. Its findings and what was decided are below. The
      - The link model takes one stage of delay on requests, grants and the
        chain, with two messages from one owner.
      - link model (model-checking note)
+
+Input pin register review
+-------------------------
+
+The fourth day's routed partition missed setup by 58.5 ps at SS, and 756 of
+its 767 failing endpoints started at ``blk1_valid``, which selected the
+input queue's 485-bit write data in both polarities (970 mux pins over the
+123 x 27 um of the queue) and, with ``blk0_valid``, enabled the entries' 80
+clock gates. Two physical attempts left it open (run record "Partition input
+path"). Both block streams were then proposed to be taken in pin registers, so
+that the queue chooses between them a cycle later. One fresh read, given only
+the specification and the proposed change, worked the credit loop, latency,
+reset, idle, flush, BIST and scan cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - finding
+     - severity
+     - decision
+     - covered by
+   * - 1
+     - The change counted one register too many: the result is taken after
+       15 or 16 cycles for an outer partition and 13 or 14 for an inner one,
+       so one cycle remains under the limit of 17.
+     - medium
+     - The Latency section gives 15 registers and 15 or 16 cycles.
+     - ``test=latency``
+   * - 2
+     - Gated data pin registers would leave each valid port driving 16 clock
+       gate enables, the kind of path that failed.
+     - medium
+     - The data pin registers are not gated and load on every edge. They
+       cost 970 flops a partition clocked on every cycle, which the IR run
+       must cover.
+     - partition sign-off, slack and IR
+   * - 3
+     - A block and ``flush_start`` sent on one edge now reach the queue and
+       the engine a cycle apart.
+     - medium
+     - No new case. The engine's flush waits for an empty pipeline, not an
+       empty queue, so a queued block could already follow a flush, and the
+       interface lets the flush act between any two blocks ("Flush").
+     - ``test=link`` (flush)
+   * - 4
+     - The Credits section numbered the loop against the wrong edges.
+     - low
+     - Renumbered from the Latency table. The loop is ten cycles and needs
+       exactly five credits, and it must not grow.
+     - ``test=partition_peak``
+   * - 5
+     - The reset of the new flops was not stated.
+     - low
+     - The two valid flops reset to 0 with the partition's reset. The data
+       registers have none.
+     - X check
+   * - 6
+     - Scan and the chain map change with 972 more flops.
+     - low
+     - The flops are stitched by the flow like every other. The chain map is
+       generated from the routed databases.
+     - scan shift on the netlists
+   * - 7
+     - Nothing checks that both valids are never high together.
+     - low
+     - Not added. A dropped block loses its result and its credit, which
+       every bench run checks.
+     - bench result and credit checks

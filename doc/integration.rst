@@ -25,8 +25,8 @@ move. Two spine stage units, ``u_stage_west`` and ``u_stage_east``, add one
 register stage per spine half on every bus to the outer partitions
 (``u_part0``, ``u_part4``, ``u_part3`` and ``u_part7``). We expect:
 
-- sample-to-mask latency of 15 cycles through an outer partition and 13
-  through an inner one, against 13 everywhere in the runs named here (the
+- sample-to-mask latency of 15 or 16 cycles through an outer partition and 13
+  or 14 through an inner one, against 13 everywhere in the runs named here (the
   interface allows 17)
 - a deeper input queue in each partition and a deeper collector buffer per
   partition at the top, against four entries each in these runs (the

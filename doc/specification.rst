@@ -137,7 +137,7 @@ through P4 and P5.
    * - stage
      - work
    * - P0
-     - five-entry input queue at the pins
+     - pin registers of both streams, then the five-entry input queue
    * - P1
      - issue on an even cycle, ordering tracker, tag RAM read
    * - P2
@@ -234,7 +234,10 @@ Partition boundary
 ------------------
 
 Every partition port is registered at the pin on both sides. The one exception
-is the evict chain input, which passes one OR gate before its register.
+is the evict chain input, which passes one OR gate before its register. The two
+block streams load their pin registers on every edge, and the input queue
+chooses between them one cycle later, so the block valids drive no select or
+clock-gate enable ahead of a register.
 
 .. list-table::
    :header-rows: 1
@@ -377,19 +380,20 @@ Credits
 ~~~~~~~
 
 The input credit loop of an outer partition runs from the distributor's send
-(edge 1) through the spine register (2), the stage (3), P0 (4), issue at P1
-(5), the pop and credit pulse after P2 (6), the stage (7), the centre register
-(8) and the counter update (9), so the next send is at edge 10. Nine cycles at
-0.5 blocks per cycle need 4.5 credits, so the input queue has five entries and
-gives five credits after reset. The inner partitions' loop is seven cycles and
-has more slack with the same queue. The result loop of an outer partition is
+into the spine register (edge 1) through the stage (2), the partition's pin
+register (3), P0 (4), issue at P1 (5), P2 (6), the pop and credit pulse (7),
+the stage (8), the centre register (9) and the counter update (10), so the
+next send is at edge 11. Ten cycles at 0.5 blocks per cycle need exactly five
+credits, so the input queue has five entries and gives five credits after
+reset. The loop must not grow: one more cycle in it needs a sixth entry. The
+inner partitions' loop is eight cycles and leaves one credit spare. The result loop of an outer partition is
 seven cycles, and the collector keeps five entries for each partition. The
 workload run measures both figures (``test=workload``, ``test=partition_peak``).
 
 The core is idle only when the distributor's credit counters are back at five,
 and the stages hold no block, result, credit pulse, fill beat, request or grant.
-A block that has left a stage for P0 is then still counted, since its credit
-has not come back. ``STATUS`` and the BIST refusal use this rule. ``CTRL.flush``
+A block that has left a stage for a partition's pin register is then still
+counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule. ``CTRL.flush``
 reads 0 only when the partitions' ``flush_busy`` copies have dropped and the
 link has no evict message granted or waiting.
 
@@ -398,8 +402,12 @@ Latency
 
 A block for an outer partition passes 15 registers between the pins, and its
 result is taken on the edge after the last one. A block for an inner partition
-skips the two spine stages and passes 13. The count below starts at the edge
-that accepts the block, for an outer partition.
+skips the two spine stages and passes 13. The distributor looks up the slot,
+steers the block and checks its credit in the cycle after acceptance, so its
+work ends at the spine register. The result leaves P5 straight into the
+partition's output register while the result queue is empty, and the collector
+lands it in a spine register before its buffer. The count below starts at the
+edge that accepts the block, for an outer partition.
 
 .. list-table::
    :header-rows: 1
@@ -411,26 +419,29 @@ that accepts the block, for an outer partition.
      - input skid buffer
      - spine centre
    * - 1
-     - distributor (slot lookup, steering, credit)
-     - spine centre
-   * - 2
      - spine register, which launches the broadcast
      - spine centre
-   * - 3
+   * - 2
      - spine stage (outer partitions only)
      - middle of the spine half
+   * - 3
+     - pin registers of both block streams
+     - partition, at its pins
    * - 4
      - P0, input queue
-     - partition, at its pins
-   * - 5 to 9
-     - P1 to P5
      - partition
-   * - 10
-     - head of the result queue, the partition's output register
+   * - 5 to 8
+     - P1 to P4
+     - partition
+   * - 9
+     - P5, into the head of the result queue, the partition's output register
      - partition, at its pins
-   * - 11
+   * - 10
      - spine stage (outer partitions only)
      - middle of the spine half
+   * - 11
+     - collector spine register
+     - spine centre
    * - 12
      - collector buffer
      - spine centre

@@ -1,4 +1,4 @@
-// Five-entry input queue at the block pins, with one credit returned per freed entry.
+// Pin registers and a five-entry input queue, with one credit returned per freed entry.
 module dsu_part_input_queue (
   input  wire         clk,
   input  wire         rst_n,
@@ -24,8 +24,33 @@ module dsu_part_input_queue (
   reg                    head_issued;   // head block is between P1 and P2
   wire [ENTRIES*485-1:0] entries;
 
-  wire         push = blk0_valid | blk1_valid;
-  wire [484:0] push_data = blk1_valid ? blk1_data : blk0_data;
+  // PIN REGISTERS
+  // Both streams are taken at the pins on every edge, so that the write select
+  // and the entry gates come from registers. They are not clock-gated, so the
+  // paths from the pins end at a plain flop.
+  reg          pin0_valid;
+  reg          pin1_valid;
+  reg  [484:0] pin0_data;
+  reg  [484:0] pin1_data;
+
+  always @(posedge clk) begin
+    pin0_data <= blk0_data;
+    pin1_data <= blk1_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pin0_valid <= 1'b0;
+      pin1_valid <= 1'b0;
+    end
+    else begin
+      pin0_valid <= blk0_valid;
+      pin1_valid <= blk1_valid;
+    end
+  end
+
+  wire         push = pin0_valid | pin1_valid;
+  wire [484:0] push_data = pin1_valid ? pin1_data : pin0_data;
 
   // ENTRIES
   genvar k;
@@ -86,6 +111,6 @@ module dsu_part_input_queue (
   end
 
   assign head_ready = (count != 3'd0) && !head_issued;
-  assign empty = count == 3'd0;
+  assign empty = (count == 3'd0) && !push;
 
 endmodule

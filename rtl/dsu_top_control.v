@@ -111,6 +111,7 @@ module dsu_top_control (
   // CONTROL
   reg        enable;
   reg  [3:0] flush_guard;      // covers the trip to the partitions and back, through the spine stages
+  reg  [1:0] enable_history;   // enable one and two cycles back
   wire [31:0] blocks;
   wire [31:0] results;
   wire [31:0] misses;
@@ -142,7 +143,9 @@ module dsu_top_control (
       open <= 1'b0;
       core_idle <= 1'b0;
       bist_allowed <= 1'b0;
+      enable_history <= 2'd0;
     end else begin
+      enable_history <= {enable_history[0], enable};
       if (write_ctrl) begin
         enable <= request_data[0];
       end
@@ -160,8 +163,10 @@ module dsu_top_control (
       open <= enable & parts_ready & ~bist_busy;
       core_idle <= parts_ready & parts_idle & distributor_empty & collector_empty & link_empty & (&stage_empty)
                  & ~flush_active;
-      bist_allowed <= ~enable & parts_ready & parts_idle & distributor_empty & collector_empty & link_empty
-                    & (&stage_empty) & ~flush_active;
+      // The inputs still take blocks on the two edges after enable clears, and the
+      // distributor shows a block only on the edge after it takes it.
+      bist_allowed <= ~enable & ~|enable_history & ~|accepted & parts_ready & parts_idle & distributor_empty
+                    & collector_empty & link_empty & (&stage_empty) & ~flush_active;
     end
   end
 

@@ -1,0 +1,89 @@
+Partition input path
+====================
+
+The fourth day's routed partition missed setup by 58.5 ps at SS in func,
+capture and mbist (sign-off run, ``--only slack,ir,clocks,electrical``), and 756
+of the 767 failing endpoints started at ``blk1_valid``:
+
+.. code-block:: text
+
+   Startpoint: blk1_valid (input port clocked by clk)
+   Endpoint: u_queue.g_entry[1].u_entry.g_group[7].value[18]$_DFF_P_
+                                 0.5000    0.8547 v input external delay
+        5   16.1207    0.0194    0.0240    0.8935 v input993/Y (BUFx12f_ASAP7_75t_SL)
+       47   29.9752    0.0348    0.0317    0.9519 v place7438/Y (BUFx10_ASAP7_75t_SL)
+       95   67.8488    0.0263    0.0651    1.0170 v wire10276/Y (BUFx24_ASAP7_75t_SL)
+        1    1.1849    0.0253    0.1512    1.1682 v _51619_/Y (AND2x2_ASAP7_75t_SL)
+        5    4.9622    0.0374    0.0347    1.2029 v _51620_/Y (AO21x2_ASAP7_75t_SL)
+                                         -0.0585   slack (VIOLATED)
+
+In the input queue ``blk1_valid`` selected the 485 bits of write data in both
+polarities, 970 mux pins over the 123 x 27 um of the queue, and with
+``blk0_valid`` it enabled the entries' 80 clock gates, whose clock arrives
+about 60 ps ahead of the flops. After the 500 ps outside, the uncertainty, the
+tree's derate and setup, about 330 ps were left for a select that had to
+reach the whole queue.
+
+Attempts
+--------
+
+We tried two physical fixes before changing the RTL. Each was judged at the
+tree stage, where the baseline's repair ended at -22.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - result
+   * - 1 (fourth day)
+     - routed-database ECO, repair against extracted parasitics
+     - -44.6 ps extracted, -2.3 ps estimated after repair, -50.6 ps after the
+       full reroute
+   * - 2
+     - fan-out limit of 32 in the flow SDC
+     - no effect: after placement no net had more than 40 loads, since
+       synthesis had buffered them (2,866 buffers)
+   * - 3
+     - the limit and ``REMOVE_ABC_BUFFERS`` (the synthesis buffer trees are
+       removed at the floorplan and rebuilt by location)
+     - tree stage -121.0 ps before repair (baseline -90.1), -27.5 ps after
+       (baseline -22.0), 59 endpoints
+   * - 4
+     - pin registers for both block streams (RTL), loaded on every edge
+     - tree stage -20.0 ps before repair on 15 endpoints in the forward
+       queue, +9.0 ps after, none failing
+
+Neither flow setting is kept. The pin registers are the change: the
+specification already registers every partition port at the pin, and the
+block valids were the exception. The change was read against the
+specification before it went in (design review, "Input pin register review").
+
+Pin register run
+----------------
+
+The run goes through the same flow stages as the partition's make targets,
+from a copy of the tree with the new input queue (8 threads, machine shared
+with the top's run and the function runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth day (push select)
+     - pin registers
+   * - tree stage, after repair (SS)
+     - -22.0 ps, 122 endpoints
+     - +9.0 ps, 0 endpoints
+   * - hold buffers at the tree stage
+     - 2,616
+     - 3,322
+   * - design area after the tree
+     - 11,501 um2 (53%)
+     - 11,958 um2 (56%)
+   * - design area after global route
+     - 12,327 um2 (57%)
+     - 12,982 um2 (60%)
+   * - clock slack after global route (flow report)
+     - -32.1 ps
+     - -87.6 ps
