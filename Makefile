@@ -44,8 +44,12 @@ early: ci-partition-place top-synth
 	$(SIGNOFF) run signoff/dsu_top.toml --early build/flow/dsu_top/results/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/dsu_top.early
 
 # CI
-.PHONY: test
-test: function-signoff xcheck ci-partition-place early check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case
+# The function runs, the X check and the partition's flow go side by side: each
+# spends most of its time in one simulator build or one placer.
+.PHONY: test test-parts
+test:
+	$(MAKE) --no-print-directory -j4 test-parts
+test-parts: function-signoff xcheck ci-partition-place early check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case
 
 # FULL SIGN-OFF
 # Both levels to GDS, the partition's run first (the top's levels check reads

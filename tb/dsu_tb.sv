@@ -179,7 +179,7 @@ module dsu_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D5A0001;
 
   localparam int TAGS = 65536;
-  localparam int CYCLE_LIMIT = 90000;
+  localparam int CYCLE_LIMIT = 150000;
 
   // RUN STATE
 
@@ -328,7 +328,10 @@ module dsu_tb;
     end
   end
 
+  // Pure functions are kept out of line to keep the test processes small.
+  // A function that touches module state cannot be.
   function automatic logic [19:0] tile_address(int partition, int index, int tag);
+    /*verilator no_inline_task*/
     logic [19:0] address;
     address[2:0] = partition[2:0];
     address[10:3] = index[7:0];
@@ -384,6 +387,7 @@ module dsu_tb;
   function automatic slot_t make_slot(logic depth_test, int depth_func, logic depth_write, logic stencil_test,
                                       int stencil_func, int ref_value, int read_mask, int write_mask,
                                       int sfail, int zfail, int zpass);
+    /*verilator no_inline_task*/
     slot_t slot;
     slot.depth_reg = {26'd0, stencil_test, depth_write, depth_func[2:0], depth_test};
     slot.front = {5'd0, stencil_func[2:0], write_mask[7:0], read_mask[7:0], ref_value[7:0]};
@@ -1236,12 +1240,14 @@ module dsu_tb;
       enable_requested = 1'b0;
   endtask
 
+  // One write call in a loop, for the same reason as tap_walk.
   task automatic stage_slot(input slot_t slot);
-    ahb_write(REG_STAGE_DEPTH, slot.depth_reg);
-    ahb_write(REG_STAGE_FRONT, slot.front);
-    ahb_write(REG_STAGE_FRONT_OPS, slot.front_ops);
-    ahb_write(REG_STAGE_BACK, slot.back);
-    ahb_write(REG_STAGE_BACK_OPS, slot.back_ops);
+    logic [11:0] address [5];
+    logic [31:0] value [5];
+    address = '{REG_STAGE_DEPTH, REG_STAGE_FRONT, REG_STAGE_FRONT_OPS, REG_STAGE_BACK, REG_STAGE_BACK_OPS};
+    value = '{slot.depth_reg, slot.front, slot.front_ops, slot.back, slot.back_ops};
+    for (int i = 0; i < 5; i++)
+      ahb_write(address[i], value[i]);
     staged = slot;
   endtask
 
@@ -1293,11 +1299,16 @@ module dsu_tb;
       tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_logic_reset();
+  // TMS from bit 0 up, TDI low. Fixed walks go through this one call,
+  // since each call of a timed task is inlined as a copy of its own.
+  task automatic tap_walk(input logic [7:0] tms, input int count);
     logic tdo;
-    repeat (5)
-      tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < count; i++)
+      tap_step(tms[i], 1'b0, tdo);
+  endtask
+
+  task automatic tap_logic_reset();
+    tap_walk(8'b0001_1111, 6);
   endtask
 
   task automatic tap_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -1307,28 +1318,20 @@ module dsu_tb;
       tap_step(i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(8'b01, 2);
   endtask
 
   // From Run-Test/Idle through Shift-IR and back.
   task automatic tap_instruction(input logic [3:0] code);
-    logic tdo;
     logic [63:0] captured;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(8'b0011, 4);
     tap_shift(4, {60'd0, code}, captured);
     if (captured[3:0] != 4'b0001)
       fail($sformatf("Capture-IR shifted out %04b", captured[3:0]));
   endtask
 
   task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(8'b001, 3);
     tap_shift(length, data_in, data_out);
   endtask
 
@@ -1338,36 +1341,23 @@ module dsu_tb;
                             input logic [63:0] data_in, output logic [63:0] data_out);
     logic tdo;
     data_out = '0;
-    tap_step(1'b1, 1'b0, tdo);
-    if (ir)
-      tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(ir ? 8'b0011 : 8'b001, ir ? 4 : 3);
     for (int i = 0; i < length; i++) begin
       tap_step(i == first - 1 || i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
       if (i == first - 1) begin
         repeat (pause)
           tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
+        tap_walk(8'b01, 2);
       end
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(8'b01, 2);
   endtask
 
   // From Run-Test/Idle through Capture-IR or Capture-DR straight to Exit1,
   // with nothing shifted, and back.
   task automatic tap_no_shift(input logic ir);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    if (ir)
-      tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_walk(ir ? 8'b01_1011 : 8'b0_1101, ir ? 6 : 5);
   endtask
 
   // TAP state mirror: tdo must be 0 outside the shift states.
@@ -1406,13 +1396,6 @@ module dsu_tb;
         fail($sformatf("tap_tdo is %b outside the shift states (state %0d)", tap_tdo, tap_state));
       tap_state <= tap_next(tap_state, tap_tms);
     end
-
-  // Update-DR acts on the falling edge of tck in that state.
-  longint update_cycle = 0;
-
-  always @(negedge tck)
-    if (tap_state == 8)
-      update_cycle = cycle;
 
   task automatic tap_expect_idcode();
     logic [63:0] value;
@@ -1473,28 +1456,175 @@ module dsu_tb;
       @(posedge clk);
   endtask
 
-  // BIST requests in the cycles after a lone block for an outer partition
-  // has left its spine stage, with CTRL.enable cleared just behind the
-  // block. The partition's idle does not show the block at the centre yet,
-  // but its credit is still out, so every request must be refused. The
-  // Update-DR edge stays on the tck grid and the block moves one cycle a
-  // trial, from six cycles ahead of it to one behind, so that the request
-  // meets the block between its stage and the centre's view of the
-  // partition, and never after its result is taken.
-  task automatic mbist_after_stage(input logic [19:0] tile);
+  int mbist_enable_delay = 0;
+
+  // Clears CTRL.enable so that it lands on the edge landing cycles after
+  // base, and returns the first edge after base that shows smpN_ready low.
+  task automatic enable_off_at(input longint base, input int landing, input int enable_delay, output int fall);
+    wait_until(base + landing + 1 - enable_delay);
+    fork
+      set_enable(1'b0);
+    join_none
+    while (input_ready != 0)
+      @(posedge clk);
+    fall = int'(cycle - base);
+  endtask
+
+  // A BIST request that the core side took starts a run, which must end
+  // and be followed by a core reset before traffic resumes.
+  task automatic mbist_recover();
+    logic [35:0] status;
+    mbist_poll(status);
+    core_reset(20);
+    requested_since_reset.delete();
+    wait_link();
+    commit_slot_state(1, counting_slot());
+  endtask
+
+  // The edge on which the core side judges a BIST request, counted from the
+  // falling tck edge that starts its data scan. The request crosses from tck
+  // through its synchronizer, so the edge is found by racing CTRL.enable
+  // against it on the idle core: the request is taken once enable is low.
+  task automatic mbist_request_edge(output int judged);
     logic [63:0] value;
     logic [35:0] status;
-    longint start;
     longint base;
-    int enable_delay;
-    int update_offset;
+    int low;
+    int high;
+    int taken_fall;
+    int refused_fall;
+
+    low = 0;
+    high = 256;
+    taken_fall = -1;
+    refused_fall = 1000;
+    while (high - low > 1) begin
+      int middle;
+      int fall;
+      middle = (low + high) / 2;
+      set_enable(1'b1);
+      tap_instruction(IR_MBIST_START);
+      wait_drained(2000);
+      @(negedge tck);
+      base = cycle;
+      fork
+        tap_data(1, 64'd1, value);
+        enable_off_at(base, middle, mbist_enable_delay, fall);
+      join
+      while (ahb_busy)
+        @(posedge hclk);
+      tap_mbist_status(status);
+      if (status[3] || status[0]) begin
+        low = middle;
+        if (fall > taken_fall)
+          taken_fall = fall;
+        mbist_recover();
+      end
+      else begin
+        high = middle;
+        if (fall < refused_fall)
+          refused_fall = fall;
+      end
+    end
+    judged = taken_fall;
+    $display("BIST request judged %0d to %0d cycles after the falling tck edge that starts its scan", taken_fall,
+             refused_fall - 1);
+    if (taken_fall < 0 || refused_fall == 1000 || refused_fall - 1 < taken_fall)
+      fail($sformatf("BIST request edge not found: taken with smpN_ready low from %0d, refused from %0d", taken_fall,
+                     refused_fall));
+  endtask
+
+  // BIST requests judged in the cycles after a lone block for an outer
+  // partition has been taken, with CTRL.enable cleared just behind the block:
+  // while the block is in the centre units, while it has just left its
+  // spine stage and the partition's idle does not show it at the centre yet,
+  // and while its credit is still out. Every request must be refused. The
+  // block moves one cycle a trial, from one cycle ahead of the judging edge
+  // to nine, well before its result, with enable falling a cycle behind it;
+  // then, with the block up to two cycles ahead, enable falls on the edge
+  // that takes the block or up to two before it. With report set, the
+  // status is read after every trial.
+  task automatic mbist_after_block(input logic [19:0] tile, input int judged, input logic report);
+    logic [63:0] value;
+    logic [35:0] status;
+    longint base;
+    logic judged_since_run;
 
     set_enable(1'b1);
     void'(simple_block(0, tile, 0, 1));
     wait_drained(2000);
+    judged_since_run = 1'b0;
+    for (int trial = 0; trial < 18; trial++) begin
+      int lead;
+      int early;
+      int tag;
+      int fall;
+      lead = trial < 9 ? 1 + trial : (trial - 9) % 3;
+      early = trial < 9 ? 0 : 1 + (trial - 9) / 3;
+      if (wrong == "bist" && trial == 17)
+        lead = 40;
+      set_enable(1'b1);
+      tap_instruction(IR_MBIST_START);
+      wait_drained(2000);
+      @(negedge tck);
+      base = cycle;
+      tag = -1;
+      fork
+        tap_data(1, 64'd1, value);
+        enable_off_at(base, judged - lead + 1 - early, mbist_enable_delay, fall);
+        begin
+          // A block is taken on the edge after it is offered.
+          wait_until(base + judged - lead - 1);
+          tag = simple_block(0, tile, trial % 4, 1);
+        end
+      join
+      while (ahb_busy)
+        @(posedge hclk);
 
-    // From the start of a CTRL write to smpN_ready low
-    enable_delay = 1000;
+      // Enable fell before the block was offered: the request met an idle
+      // core and may have been taken, and the block waits for enable.
+      if (block_status[tag] == QUEUED) begin
+        tap_mbist_status(status);
+        $display("BIST request trial %0d: smpN_ready low %0d cycles before block %0d was offered, status %09h", trial,
+                 base + judged - lead - 1 - (base + fall), tag, status);
+        if (status[3] || status[0]) begin
+          mbist_recover();
+          judged_since_run = 1'b0;
+        end
+        continue;
+      end
+      wait_drained(2000);
+      judged_since_run = 1'b1;
+      if (report) begin
+        tap_mbist_status(status);
+        $display("BIST request judged %0d cycles after block %0d for partition %0d was taken at cycle %0d, smpN_ready low %0d cycles after it, result %0d cycles after it: status %09h",
+                 base + judged - block_cycle[tag], tag, tile[2:0], block_cycle[tag],
+                 base + fall - block_cycle[tag], block_result_cycle[tag] - block_cycle[tag], status);
+        if (!status[2] || status[3] || status[0]) begin
+          fail($sformatf("BIST request judged %0d cycles after block %0d for partition %0d was taken, %0d cycles before its result: status %09h",
+                         base + judged - block_cycle[tag], tag, tile[2:0],
+                         block_result_cycle[tag] - (base + judged), status));
+          if (status[3] || status[0]) begin
+            mbist_recover();
+            set_enable(1'b1);
+            void'(simple_block(0, tile, 0, 1));
+            wait_drained(2000);
+          end
+        end
+      end
+    end
+    if (!report && judged_since_run) begin
+      tap_mbist_status(status);
+      if (!status[2] || status[3] || status[0])
+        fail($sformatf("BIST requests around lone blocks for partition %0d: status %09h, not refused", tile[2:0], status));
+    end
+    set_enable(1'b1);
+  endtask
+
+  // From the start of a CTRL write to the first edge that shows smpN_ready low
+  task automatic measure_enable_delay();
+    longint start;
+    mbist_enable_delay = 1000;
     for (int n = 0; n < 3; n++) begin
       set_enable(1'b1);
       wait_cycles(5 + n);
@@ -1504,61 +1634,11 @@ module dsu_tb;
       join_none
       while (input_ready != 0)
         @(posedge clk);
-      if (cycle - start < enable_delay)
-        enable_delay = int'(cycle - start);
+      if (cycle - start < mbist_enable_delay)
+        mbist_enable_delay = int'(cycle - start);
       while (ahb_busy)
         @(posedge hclk);
     end
-
-    // From a falling tck edge to the Update-DR of a request of 0
-    tap_instruction(IR_MBIST_START);
-    @(negedge tck);
-    base = cycle;
-    tap_data(1, 64'd0, value);
-    update_offset = int'(update_cycle - base);
-
-    for (int trial = 0; trial < 8; trial++) begin
-      int lead;
-      int tag;
-      longint fall;
-      lead = wrong == "bist" && trial == 7 ? 40 : 6 - trial;
-      set_enable(1'b1);
-      tap_instruction(IR_MBIST_START);
-      wait_drained(2000);
-      @(negedge tck);
-      base = cycle;
-      tag = -1;
-      fall = 0;
-      fork
-        tap_data(1, 64'd1, value);
-        begin
-          // The block is offered two cycles before it is taken, and enable
-          // falls about a cycle after it.
-          wait_until(base + update_offset - lead + 1 - enable_delay);
-          fork
-            set_enable(1'b0);
-          join_none
-          wait_until(base + update_offset - lead - 2);
-          tag = simple_block(0, tile, (lead + 4) % 4, 1);
-          while (input_ready != 0)
-            @(posedge clk);
-          fall = cycle;
-        end
-      join
-      while (ahb_busy)
-        @(posedge hclk);
-      wait_drained(2000);
-      tap_mbist_status(status);
-      $display("BIST request updated %0d cycles after block %0d for partition %0d was taken at cycle %0d, enable low %0d cycles after it, result %0d cycles after it: status %09h",
-               update_cycle - block_cycle[tag], tag, tile[2:0], block_cycle[tag], fall - block_cycle[tag],
-               block_result_cycle[tag] - block_cycle[tag], status);
-      if (!status[2] || status[3] || status[0]) begin
-        fail($sformatf("BIST request updated %0d cycles after block %0d for partition %0d was taken, before its result: status %09h",
-                       update_cycle - block_cycle[tag], tag, tile[2:0], status));
-        break;
-      end
-    end
-    set_enable(1'b1);
   endtask
 
   // SEQUENCES
@@ -1746,6 +1826,7 @@ module dsu_tb;
   endfunction
 
   function automatic tile_t raw_tile(int salt, logic [23:0] z0, logic [19:0] dzdx, logic [19:0] dzdy);
+    /*verilator no_inline_task*/
     tile_t state;
     state = default_tile();
     state.z0 = z0;
@@ -1757,6 +1838,7 @@ module dsu_tb;
   endfunction
 
   function automatic tile_t two_value_tile(logic [7:0] value_a, logic [7:0] value_b, logic [63:0] mask);
+    /*verilator no_inline_task*/
     tile_t state;
     state = default_tile();
     state.z0 = 24'h400000;
@@ -1776,6 +1858,7 @@ module dsu_tb;
   endfunction
 
   function automatic logic [15:0][23:0] far_depths(logic [23:0] first);
+    /*verilator no_inline_task*/
     logic [15:0][23:0] depths;
     for (int i = 0; i < 16; i++)
       depths[i] = i == 0 ? first : DEPTH_MAX;
@@ -2499,7 +2582,7 @@ module dsu_tb;
         fail($sformatf("no evict-channel message after the core reset, where %05h was evicted", first_tile));
       else if (log_tile[log_at_reset] != (wrong == "first" ? old_tile : first_tile) || log_kind[log_at_reset] != 0)
         fail($sformatf("first message after the core reset is kind %0d of %05h, expected the eviction of %05h",
-                       log_kind[log_at_reset], log_tile[log_at_reset], first_tile));
+                       log_kind[log_at_reset], log_tile[log_at_reset], wrong == "first" ? old_tile : first_tile));
       else if (log_last[log_at_reset] < 0)
         fail($sformatf("eviction of %05h after the core reset did not end", first_tile));
     end
@@ -2687,6 +2770,7 @@ module dsu_tb;
     logic [63:0] value;
     logic [35:0] status;
     logic captured;
+    int judged;
 
     tap_logic_reset();
     tap_expect_idcode();
@@ -2781,8 +2865,10 @@ module dsu_tb;
     hold_fills[5] = 1'b0;
     wait_drained(4000);
 
-    mbist_after_stage(tile_address(0, 180, 0));
-    mbist_after_stage(tile_address(7, 180, 0));
+    measure_enable_delay();
+    mbist_request_edge(judged);
+    mbist_after_block(tile_address(0, 180, 0), judged, 1'b1);
+    mbist_after_block(tile_address(7, 180, 0), judged, 1'b0);
 
     flush_unit(1'b1);
     set_enable(1'b0);
@@ -3489,6 +3575,7 @@ module dsu_tb;
   // PARTITION 0 CASES
 
   function automatic logic [7:0] corner_value(int n);
+    /*verilator no_inline_task*/
     case (n % 10)
       0: return 8'h00;
       1: return 8'h01;
@@ -3504,6 +3591,7 @@ module dsu_tb;
   endfunction
 
   function automatic logic [23:0] clamp_depth(longint value);
+    /*verilator no_inline_task*/
     if (value < 0)
       return 24'h0;
     if (value > longint'(DEPTH_MAX))
@@ -3553,6 +3641,7 @@ module dsu_tb;
   // moves the three operations on, so that every operation meets every
   // outcome. Depth writes come only with EQUAL, which keeps the plane.
   function automatic slot_t lane_slot(int round, int s);
+    /*verilator no_inline_task*/
     slot_t slot;
     slot_t back;
     int k;
@@ -3588,6 +3677,7 @@ module dsu_tb;
   endfunction
 
   function automatic tile_t corner_tile(int salt, logic [23:0] z0, logic [19:0] dzdx, logic [19:0] dzdy);
+    /*verilator no_inline_task*/
     tile_t state;
     state = default_tile();
     state.z0 = z0;
@@ -3841,22 +3931,26 @@ module dsu_tb;
     if (test_name == "shift")
       test_shift();
     bring_up();
+
+    // Each test is forked so that Verilator builds it as a process of its
+    // own. Inlined into this block, the tests made one C++ function that
+    // took gcc over ten minutes.
     case (test_name)
-      "workload": test_workload();
-      "partition_peak": test_partition_peak();
-      "latency": test_latency();
-      "random": test_random();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "reset_tap": test_reset_tap();
-      "commit": test_commit();
-      "mbist": test_mbist();
-      "pipeline": test_pipeline();
-      "link": test_link();
-      "lanes": test_lanes();
-      "encoding": test_encoding();
-      "engine": test_engine();
-      "mbist_fault": test_mbist_fault();
+      "workload": fork test_workload(); join
+      "partition_peak": fork test_partition_peak(); join
+      "latency": fork test_latency(); join
+      "random": fork test_random(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_ahb": fork test_reset_ahb(); join
+      "reset_tap": fork test_reset_tap(); join
+      "commit": fork test_commit(); join
+      "mbist": fork test_mbist(); join
+      "pipeline": fork test_pipeline(); join
+      "link": fork test_link(); join
+      "lanes": fork test_lanes(); join
+      "encoding": fork test_encoding(); join
+      "engine": fork test_engine(); join
+      "mbist_fault": fork test_mbist_fault(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_check();
