@@ -33,7 +33,7 @@ function-signoff:
 
 .PHONY: xcheck
 xcheck:
-	scripts/xcheck.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
 # EARLY CHECKS
 # The partition is judged on the database that CI placed, the top on its
