@@ -19,34 +19,42 @@ cycle and missed setup by 385 ps, so the RTL has changed since: the outer
 partitions' buses pass a register stage in the middle of each spine half
 (`u_stage_west`, `u_stage_east`), the input queue and the collector hold five
 entries, the evict grant keeps a stale bit for each partition, and every clock
-gate drives at most 32 flops. The change was reviewed against the requirements
-and the specification first (`doc/design_review.rst`, "Spine stage review").
-On this RTL the partition is routed in the 209.6 x 105.8 um outline goal with
-the denser M5 grid, the 20 ps hold margin and the routed ECO as flow stages,
-and its sign-off of slack, IR and electrical reads setup -58.5 ps at SS with
-hold, IR (0.35%) and electrical passing (`runs/partition_route.rst`, fourth
-day). The whole sign-off run and the top on this RTL have not been run yet. Two bench runs fail on the new RTL
-(`runs/function.rst`), so coverage and mutants are not measured on it.
+gate drives at most 32 flops (`doc/design_review.rst`, "Spine stage review").
+The fourth day's routed partition then missed setup by 58.5 ps on its block
+valids, which selected the input queue's write data straight from the ports,
+so both block streams now enter pin registers (`doc/design_review.rst`,
+"Input pin register review"; `runs/partition_input_path.rst`).
 
-RTL: the spine-stage RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its
-reason is the routed setup report and the flat run of the third day's top.
+On the present RTL every bench run passes at both levels, with coverage and
+mutants above their bars (`runs/function.rst`). The partition with pin
+registers is routed in the 209.6 x 105.8 um outline goal with no routing
+violations; its extracted setup before the routed repair is -84.3 ps at SS,
+all on input paths that the tree stage's hold repair loaded with delay cells.
+Its full sign-off run has not been run on this RTL. The top on this RTL has
+been placed with its units in their boxes, not yet routed
+(`runs/top_place.rst`). What is open stands in `signoff/pending`.
+
+RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
+are the routed setup reports of the third day's top and the fourth day's
+partition.
 
 ## Targets
 
 Each figure names the run in `runs/` that made it; `runs/runs.rst` is the run
-table. Layout figures come from the routed databases of RTL 7afbc1e.
+table. Layout figures without a day come from the routed databases of RTL
+7afbc1e; "pin registers" marks the present RTL's partition run of the fifth day.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, partition and top sign-off runs |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
-| sample-to-mask latency | at most 17 cycles | 15 on the spine-stage RTL (outer partitions; the bench's own check of the parity case fails, see `signoff/pending`); 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
-| setup at SS, partition (routed, sign-off) | slack at least 0 | fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
+| sample-to-mask latency | at most 17 cycles | 16 (outer partitions, block reaching P0 on an odd cycle; 15 on an even one, inner 13 and 14); 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers: sign-off not run; the flow's extracted figure before the routed repair is -84.3 ps (input paths through tree-stage hold cells), +5.5 ps estimated after it; fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
 | setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func | `runs/signoff.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF | `runs/signoff.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
-| partition utilization | 54% | fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
+| partition utilization | 54% | pin registers: 56% after the tree, 60% after repair at global route (12,982 um2); fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
 | SLVT share | at most 35% of cells | partition 6.2%, top 10.6% (routed) | `runs/own_checks.rst` |
 | port-register skew | within 45.5 ps | partition 217.4 ps at SS; partition port registers in the top -198.0 to +103.2 ps from its mean | `runs/own_checks.rst` |
@@ -55,7 +63,7 @@ table. Layout figures come from the routed databases of RTL 7afbc1e.
 | static IR, top share | at most 2.0% at peak | 1.74% on VDD and 1.65% on VSS on the workload, 1.74% and 1.65% in shift (sum with the partition's 0.423%: 2.16% against 2.4%) (third day's grid; 5.88% on the second day's) | `runs/signoff.rst`, `runs/top_grid.rst` |
 | BIST through the TAP on the netlist | all 32 macros pass, stuck bit named | pass on the routed netlists | `runs/own_checks.rst` |
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.5% | `runs/function.rst` |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 19, top 27 and 19 | `runs/function.rst` |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 28 and 19 (survivors listed in `runs/function.rst`) | `runs/function.rst` |
 | cells, partition | 26,000 planned, 52,000 ceiling | 38,057 synthesized, 46,856 routed | `runs/signoff.rst` |
 | cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed | `runs/top_route.rst` |
 
