@@ -87,3 +87,36 @@ with the top's run and the function runs).
    * - clock slack after global route (flow report)
      - -32.1 ps
      - -87.6 ps
+   * - routed, extracted, before the routed repair
+     - -44.6 ps, TNS -12.7 ns
+     - -84.3 ps, TNS -1.5 ns
+   * - routed repair, estimated
+     - -2.3 ps
+     - +5.5 ps
+   * - after the repair's full reroute
+     - -50.6 ps
+     - -103.6 ps, TNS -185.3 ps
+   * - routing violations
+     - 0
+     - 0
+
+Every failing endpoint of the routed run is an input taken straight into a pin
+register (``u_queue.pin*_data``, ``u_fill_data``). The tree stage's hold
+repair put HB4xp67 delay cells on them against the 0 ps minimum input delay,
+and at SS two of them take 334 ps:
+
+.. code-block:: text
+
+   Startpoint: blk1_data[298] (input port clocked by clk)
+   Endpoint: u_queue.pin1_data[298]$_DFF_P_
+        1    3.36   76.37  136.91  987.40 v hold14117/Y (HB4xp67_ASAP7_75t_R)
+        1    8.28  155.02  197.24 1184.64 v hold7605/Y (HB4xp67_ASAP7_75t_R)
+        1    2.81   24.21   61.48 1246.12 v input727/Y (BUFx2_ASAP7_75t_L)
+                                                -84.30   slack (VIOLATED)
+
+The push select is gone from the failing paths, and the total is a tenth of
+the fourth day's. What remains is a hold-versus-setup conflict on direct
+input paths, whose hold cells are chosen at the tree stage without the routed
+wire. Not tried yet: smaller hold cells placed at the flop, the pin registers
+clocked from an earlier tap, and a routed repair that keeps the routes of
+untouched nets. The partition's sign-off run on this database was not run.

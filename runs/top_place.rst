@@ -128,3 +128,44 @@ Hold at FF before the tree (-45.8 ps) is left to the repair after the tree.
 
 Not checked here: clock tree, routing, extraction, flat timing with the partition's
 own paths (see the own checks record).
+
+Fifth day: present RTL, units placed
+------------------------------------
+
+``make top-cts`` with the day-4 partition views (``TOP_EARLY=1``), 8 threads on
+a shared machine. The global placer spread the west stage from 57 to 457 um
+and the distributor from 117 to 650 um, and with the units as placement
+regions it diverged (GPL-0304). The units are now moved into their boxes after
+global placement (``flow/scripts/top_regions.tcl``): the stages at the middle
+of each spine half, the distributor and collector at the centre, the
+collector's output registers east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stages spread
+     - stages placed
+     - stages and centre placed
+   * - placed setup at SS (ideal clock)
+     - -205.3 ps, TNS -68.7 ns
+     - -60.3 ps, TNS -0.6 ns
+     - not recorded
+   * - register groups after the tree, before the trim
+     - not run
+     - 655.9 to 1041.1 ps
+     - 584.1 to 892.2 ps
+   * - after the trim
+     - not run
+     - 985.2 to 1053.2 ps, partitions 1029.8 ps
+     - 863.7 to 900.7 ps, partitions 889.0 ps
+   * - setup at SS after the tree stage's repair
+     - not run
+     - stopped at -414 ps
+     - -299.5 ps, TNS -142.9 ns, 4,569 endpoints
+
+The worst endpoints after the tree are clock-gate enables (the collector's
+output registers, the distributor's stream and entry gates): the trim pads
+each gate's root to the level, so a gate's clock pin sits up to about 350 ps
+ahead of its registers. Global route and detailed route were not run on this
+RTL.
