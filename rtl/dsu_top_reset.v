@@ -10,8 +10,9 @@ module dsu_top_reset (
 
   wire synchronized_n;
   reg  centre_n;
-  reg  [3:0] partition_stage_n;   // one copy placed beside each inner partition
-  reg  [4:0] unit_stage_n;        // one copy for each spine unit
+  wire [3:0] partition_stage_n;   // one copy placed beside each inner partition
+  wire [4:0] unit_stage_n;        // one copy for each spine unit
+  genvar c;
 
   dsu_reset_sync u_sync (
     .clk         (clk),
@@ -21,9 +22,17 @@ module dsu_top_reset (
 
   always @(posedge clk) begin
     centre_n <= synchronized_n;
-    partition_stage_n <= {4{centre_n}};
-    unit_stage_n <= {5{centre_n}};
   end
+
+  // Each copy is a cell of its own, since synthesis would merge them.
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_partition_stage
+      dsu_reset_stage u_stage (.clk(clk), .d_n(centre_n), .q_n(partition_stage_n[c]));
+    end
+    for (c = 0; c < 5; c = c + 1) begin : gen_unit_stage
+      dsu_reset_stage u_stage (.clk(clk), .d_n(centre_n), .q_n(unit_stage_n[c]));
+    end
+  endgenerate
 
   assign seen_n = synchronized_n;
   assign stage_rst_n = centre_n;

@@ -74,11 +74,14 @@ module dsu_top_spine_stage (
 
   // CORE RESET
   // This is the last stage of the outer partitions' reset pipeline, so their depth matches the inner ones'.
-  reg reset_n;
+  // A cell of its own, since synthesis would merge it with the centre's copies.
+  wire reset_n;
 
-  always @(posedge clk) begin
-    reset_n <= centre_rst_n;
-  end
+  dsu_reset_stage u_reset_stage (
+    .clk (clk),
+    .d_n (centre_rst_n),
+    .q_n (reset_n)
+  );
 
   // BLOCK STREAMS
   // One copy of each bus serves both partitions, loaded when either of them takes a block.
