@@ -9,7 +9,7 @@
   "bench": {
     "top": "dsu_tb",
     "instance": "dut.u_part0",
-    "files": ["rtl/dsu_top*.v", "rtl/dsu_sync.v", "rtl/dsu_reset_sync.v", "rtl/dsu_lockup.v", "model/dsu_ref.sv", "tb/dsu_tb.sv"],
+    "files": ["rtl/dsu_top*.v", "rtl/dsu_sync.v", "rtl/dsu_reset_sync.v", "rtl/dsu_reset_stage.v", "rtl/dsu_lockup.v", "model/dsu_ref.sv", "tb/dsu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

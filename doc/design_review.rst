@@ -457,3 +457,102 @@ reset, idle, flush, BIST and scan cases through it.
      - Not added. A dropped block loses its result and its credit, which
        every bench run checks.
      - bench result and credit checks
+
+
+Result stage review
+-------------------
+
+In a placement trial of the top with the result ports at the east edge, the
+worst endpoints were the ports' clock-gate enables at -205.5 ps and
+``res0_valid`` at -202.4 ps at SS with an ideal clock. The collector read the
+ports' state (``can_push``, the output and skid entries' valids and tiles) in
+the same cycle as its advance, park and head-hold decisions, so those paths
+crossed about 300 um of spine twice. A result stage per port was proposed,
+spending the latency cycle that the specification kept for it, with credits
+for the ports and the cross-port order kept at the east edge. Two fresh reads,
+each given only the requirements, the specification and the proposed change,
+worked it through. The first read the change with a wait mask per entry, the
+second the change with wrapping push numbers that replaced the masks after the
+first read. The present rules (specification, "Result ports") follow both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - finding
+     - severity
+     - decision
+     - covered by
+   * - 1
+     - A mask bit named a queue entry, but results moved between entries, so a
+       bit could name an entry that a younger result of the tile later took,
+       and the two waited on each other.
+     - high
+     - Masks dropped.
+     - result port model
+   * - 2
+     - A mask bit set on the edge that took the older result was never cleared.
+     - high
+     - Masks dropped. A take is seen through the other port's taken register
+       and a register of the taken tile, a cycle later.
+     - result port model, ``test=latency`` alternating case
+   * - 3
+     - A 4-bit push number that wraps cannot order two results, since a
+       waiting result keeps its number while the other port goes on pushing
+       without limit. After ten pushes a younger result was judged older, and
+       with three results of one tile the judgements formed a cycle.
+     - high
+     - Each arriving result counts the results of its tile on the other port,
+       which are all older, and is free when the count drops to zero.
+     - result port model
+   * - 4
+     - Four credits carry one result a cycle only if the push reads the
+       returning credit as well as the counter. A return register halfway
+       back would leave a one-cycle path across the 300 um.
+     - medium
+     - The push reads the counter and the return register, and the return
+       register stands at the collector. The loop must not grow.
+     - ``test=workload``
+   * - 5
+     - The ports' reset source was not named, and one reset net from the
+       centre would cross 300 um in a cycle.
+     - medium
+     - A copy of the reset pipeline's last stage stands beside the ports, at
+       the collector's depth.
+     - X check, ``test=reset_core``
+   * - 6
+     - Ready also decides whether an arrival enters the queue, so with entries
+       loaded only when kept, ready would reach their clock-gate enables.
+     - medium
+     - Every arrival is written at the tail pointer. Ready sets only the
+       output register's gate, valids, pointers and the taken register.
+     - top sign-off, slack
+   * - 7
+     - Arrival rules were unstated: direct entry with the queue empty, never
+       dropped, wait register first, no refill on the edge it empties, and the
+       own wait register check for a direct entry too.
+     - medium
+     - Written into the specification's result port rules.
+     - result port model, bench result checks
+   * - 8
+     - The head hold also stops results of other tiles in the same partition
+       buffer, and a second waiting result holds its port's queue, so the
+       meeting case promised more than the design gives.
+     - low
+     - The interface's meeting case states both limits.
+     - meeting case in the bench
+   * - 9
+     - The latency is 16 or 17 cycles for an outer partition and 14 or 15 for
+       an inner one, at the limit of 17, and depends on the direct entry.
+     - low
+     - Latency table updated. The result path may gain no register.
+     - ``test=latency``
+   * - 10
+     - The idle rule and the reset table did not name the new registers, and
+       RESULTS now counts two cycles after the takes.
+     - low
+     - Idle needs both result credit counters at four. RESULTS counts the
+       returned pulses.
+     - ``test=mbist`` (refusal outside idle), bench counter checks
+

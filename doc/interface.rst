@@ -705,6 +705,6 @@ Meeting cases
    * - BIST start during traffic
      - refused, shown by ``refused``
    * - result port stalled while the other runs
-     - results of other tiles leave on the free port; a result waits while an older result of its tile waits on the stalled port
+     - a result waits while an older result of its tile waits on the stalled port, and results of other tiles leave on the free port, except those behind a second waiting result on that port or behind a held result in their partition's buffer
    * - request and eviction of one tile
      - the eviction leaves the pins first

@@ -1,5 +1,5 @@
-Model checking of the link and the partition pipeline
-=====================================================
+Model checking of the link, the partition pipeline and the result ports
+=======================================================================
 
 A tile's state is read and written in two places that run on their own. The
 partition pipeline reads a tile's words from the SRAMs at P1 and P2 and
@@ -8,12 +8,14 @@ tile reading in between. The L2 link moves ownership of a tile between a
 partition, L2 and the depth cache over three channels that are ordered only
 by the rules in the interface document. We checked both with two small Murphi
 models, using rumur from Debian. The models live in ``model/``, and ``make model`` builds and runs
-them outside CI in ``build/model/``.
+them outside CI in ``build/model/``. A third model checks the order in which
+the two result ports let results go.
 
-Both models found faults in the rules as written. Six of them change the
-specification or the interface and are listed under Counterexamples, the
-first five each with a bench case in ``tests/cases/``, together with a
-comparison of the evict grant rules with the spine stage. The models check
+The link and pipeline models found faults in the rules as written. Six of
+them change the specification or the interface and are listed under
+Counterexamples, the first five each with a bench case in
+``tests/cases/``, together with a comparison of the evict grant rules with
+the spine stage. The models check
 the proposed rules, so they pass as delivered.
 
 Link model
@@ -145,10 +147,154 @@ and the final drain is part of the check. Cover points confirm that the P3
 forward, the P4 bypass, the P6 chain, the conversion to forwards, write-back
 of dirty tiles and raw fills all occur.
 
+Result port model
+-----------------
+
+``model/result_ports.m`` models both result ports cycle by cycle, from the
+collector's candidate registers through the result stages to the east edge,
+under the specification's result port rules. Each port has:
+
+- a candidate register, which pushes into the result stage when the credit
+  counter is not zero or the return register holds a pulse;
+- the credit counter, four after reset, the return register at the collector
+  and the taken register at the east edge;
+- the result stage, which never stalls;
+- at the east edge, the output register, a circular queue of three entries
+  with head and tail pointers, the wait register, a count for each result in
+  the queue or the wait register, and the taken register with its tile.
+
+Results are of tile T0 or T1 and enter either candidate in any cycle. Two
+enter on one edge only if their tiles differ, since a partition buffer
+releases one result an edge, and the head hold keeps a result out of its
+candidate while the other candidate holds a result of its tile that is not
+pushed on this edge. Results are numbered as they enter a candidate. Order is
+checked only within a tile, where this numbering is acceptance order, so the
+partition buffers and the arbiter are left out and any result may be held
+back. Each port's ``resN_ready`` is chosen afresh every cycle.
+
+An arriving result counts the results of its tile that the other port holds in
+its output register, queue and wait register. The count drops on the edge
+after the other port's taken register shows a take of that tile, and the
+result is free when its count, less such a take, is zero. At the east edge:
+
+- with the queue empty, a free arrival may load the output register;
+- an arrival that does not is queued, or moves into an empty wait register
+  when it is not free;
+- a free wait register goes before a free head;
+- a head that is not free moves into an empty wait register, and holds the
+  queue when the wait register is full;
+- a wait register that empties on an edge takes a new result on the next edge;
+- a head never passes a result of its own tile in its own wait register.
+
+Each run takes six results. That is enough to fill the four places of one
+port and leave two for the other. Seven results also gave no error, in
+3,174,226 states and 308 s without the liveness check, which is over the
+limit.
+
+The model checks:
+
+- order: a port takes a result only when every older result of its tile has
+  been taken on an earlier edge;
+- results: each result is in exactly one register from its candidate to its
+  take and is taken once, no arrival finds the queue full, on each port the
+  credit counter, the return and taken registers and the results in the stage
+  and at the east edge add up to four, and no two results of one tile are
+  pushed on one edge;
+- counts: no count drops below zero and no arriving count exceeds four;
+- progress: with both ports ready and a result held anywhere from the
+  candidates on, a result is taken at least every third edge, which leaves
+  room for a push and an arrival, and from every state a state with no result
+  held is reachable.
+
+The clock step is always enabled, so ``stuck`` never fires here either. Cover
+points confirm that an arrival loads the output register directly, that a
+head moves aside into the wait register, that a head holds the queue behind a
+full wait register, that the wait register goes before a free head, that a
+head passes a waiting result of another tile, that the queue fills, and that
+three results of a tile alternating between the ports are taken on edges two
+apart. Two fields of the output register and one of the taken register follow
+this last case and drive nothing.
+
+The run found no error in 688,946 states and 122 s. The search takes about a
+minute of it and the liveness check the rest.
+
+We also ran the model once with each of these changes, on copies that are not
+kept and are not fault cases of ``make model-faults``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - error found
+     - states
+     - time
+   * - arriving count one too low
+     - result taken before an older result of its tile
+     - 8,005
+     - 0 s
+   * - arriving count one too high
+     - no result taken with both ports ready
+     - 2,181
+     - 0 s
+   * - arriving count one too high, without the check above
+     - ``results drain`` (liveness)
+     - 22,309
+     - 5 s
+   * - arriving count lowered by a take in the other port's taken register
+     - count underflow
+     - 2,404
+     - 0 s
+   * - the same, with the count held at zero
+     - result taken before an older result of its tile
+     - 62,506
+     - 2 s
+   * - tail pointer moved by every arrival, also one that passes
+     - result held once until taken
+     - 49
+     - 0 s
+   * - five credits on each port
+     - queue overflow
+     - 190,159
+     - 10 s
+   * - no head hold in the collector
+     - results of one tile pushed on one edge
+     - 201,383
+     - 9 s
+   * - a result free only once its count is zero
+     - the cover point of the alternating tile not hit
+     - 709,654
+     - 60 s
+   * - a head may pass its own tile in the wait register
+     - none
+     - 688,946
+     - 143 s
+   * - the same, and a free head goes before a free wait register
+     - result taken before an older result of its tile
+     - 28,775
+     - 1 s
+   * - a free head goes before a free wait register
+     - none
+     - 685,488
+     - 141 s
+   * - a wait register refilled on the edge it empties
+     - none
+     - 695,826
+     - 157 s
+
+Three changes find no error. A head meets a result of its own tile in its wait
+register only when that result is free too. The head counted every older
+result that the other port still held, and each take lowers both counts, so
+its count is never below the waiting one's. The wait register then goes
+first, and without the head rule the model reaches the very same states. Each
+of the two rules is enough for order on its own, and only without both does a
+result pass an older one. The wait register that refills only on the next edge
+keeps its load on registered conditions and is not needed for order or
+progress.
+
 Runs
 ----
 
-``make model`` runs four configurations, two threads each, and fails if any
+``make model`` runs five configurations, two threads each, and fails if any
 of them reports an error, a cover point that is never reached, or does not
 finish within five minutes.
 
@@ -176,8 +322,14 @@ finish within five minutes.
      - 5 blocks, 3 raw slots, 2 result entries
      - 2,355,960
      - 115 s
+   * - ``result_ports``
+     - 6 results, 4 credits and 3 queue entries on each port
+     - 688,946
+     - 122 s
 
-The whole target took 3 min 59 s. Six blocks in ``link_steady`` gave no error
+The whole target took 3 min 59 s without ``result_ports``. With it, and with
+the machine busy with other runs, it took 9 min 1 s, and ``pipeline_slots``
+alone 203 s. Six blocks in ``link_steady`` gave no error
 either, in 3,091,459 states and 128 s, but each block multiplies the count by
 about three, so the runs keep five. The pipeline needs two sizes because the
 raw-slot rule interacts with the pipelining. Four slots are the fewest with
@@ -289,6 +441,18 @@ The specification left these open, and the models take them as stated here.
   received only in part. A fill is whole in the model, so we take it that L2
   abandons a fill that it has started when ``l2_link_active`` falls and never
   resumes it.
+- A take seen now lowers only the counts already stored. An arriving result's
+  count is not lowered by the take that the other port's taken register shows,
+  because that result has already left the other port. Lowered, the count of
+  an arrival can drop below zero, and held at zero instead it lets a result
+  pass an older one.
+  Trace with three results of T0: R0 and R1 go to port 0 and R2 to port 1.
+  Port 0 takes R0 at edge 4 and loads R1 into its output register. R2 reaches
+  port 1 at edge 5 and counts R1, but less the take of R0 its count is zero,
+  so port 1 takes R2 at edge 6 while R1 still waits.
+- An arrival is written into the queue entry at the tail pointer in any case,
+  but its valid bit and the tail pointer move only when it stays in the queue.
+  The model keeps no data in an entry that is not valid.
 
 Counterexamples
 ---------------
@@ -454,5 +618,9 @@ Left out
   timing of blocks, L2 and fills moves these events.
 - Each link run ends after five blocks, so sequences that need more blocks in
   one run are not covered.
-- The depth cache applies forwards without resolving the blocks, and the
-  models do not check the order of results at the result ports.
+- The depth cache applies forwards without resolving the blocks.
+- The result port model carries no data but a result's tile, has two tiles
+  and ends after six results. It has no core reset, so the east edge's own
+  copy of the reset pipeline and the output register's withdrawal at reset
+  are not checked, and neither are the latency figures or the ``RESULTS``
+  counter.

@@ -329,12 +329,16 @@ Top units
   block a cycle to each partition, the older first. A block waits while an older
   block for the same partition waits in the other input's buffer.
 - Result collector. A five-entry buffer for each partition, a round-robin
-  arbiter and a candidate register for each result port, a one-entry wait
-  register beside each candidate, and a two-entry skid buffer at each port. A
-  result of a tile whose older result still waits on the other port moves to
-  the wait register, so results of other tiles pass it. It is presented once
-  that older result has been taken, so results of one tile alternating between
-  the ports still leave one every two cycles.
+  arbiter and a candidate register for each result port, a result stage for
+  each port halfway to the east edge, and at the east edge each port's output
+  register, a three-entry queue and a one-entry wait register. The candidate
+  pushes into the stage when its port has a credit. The order of one tile's
+  results across both ports is kept at the east edge ("Result ports"). A
+  result of a tile whose older result is still held on the other port moves
+  to the wait register, so
+  results of other tiles pass it. It enters the output register on the edge
+  after that older result has been taken, so results of one tile alternating
+  between the ports still leave one every two cycles.
 - L2 link. A round-robin arbiter over the partitions' requests, the evict chain
   of each half, credit counters and the fill broadcast. One evict message is
   granted at a time across both halves, and the next waits until the last beat
@@ -376,6 +380,50 @@ the next. The longest link, diagonally across the spine from ``u_part4`` to
 650 ps with the partitions' own parts at the 1.55 ps per um of the routed top.
 Flat timing checks it.
 
+Result ports
+~~~~~~~~~~~~
+
+Each result port keeps, at the east edge, its output register (which drives
+``resN_valid`` and ``resN_data``), a circular queue of three entries behind it
+and a one-entry wait register. The collector's candidate register pushes into
+the port's result stage, a single register halfway to the east edge whose data
+loads on every edge, and the port takes the result on the next edge. The
+collector reads nothing from the ports except their returned credits, so no
+one-cycle path runs between the collector and the east edge.
+
+Results of one tile leave in acceptance order across both ports. They come
+from one partition buffer, and a buffer's head is held while the other port's
+candidate holds an older result of its tile that is not pushed on this edge.
+So the results of one tile are pushed in order, on different edges, and reach
+the east edge in that order. When a result arrives, every result of its tile
+held by the other port is older, and the result records how many there are.
+The count drops by one on the edge after the other port takes a result of that
+tile, and the result is free when its count, less a take seen now, is zero.
+
+- With the queue empty, an arriving result that is free loads the output
+  register directly.
+- A result that does not enter the output register goes to the queue tail, or
+  into an empty wait register when it is not free. No result is dropped.
+- The wait register goes first when both it and the queue head are free. A
+  wait register that is not free does not hold back results of other tiles.
+- A head that is not free moves into an empty wait register, so results of
+  other tiles pass it. A wait register that empties on an edge takes a new
+  result on the next edge only. With the wait register full, a head that is
+  not free holds the results behind it.
+- A head never passes a result of its own tile in its own wait register.
+- Every arrival is written at the queue's tail pointer, whether or not it
+  passes, so the queue and the wait register load on registered conditions.
+  ``resN_ready`` drives only the output register's clock gate, the valids, the
+  pointers and the taken register.
+
+Every decision at the east edge reads registered state, so a waiting result
+enters the output register on the edge after the other port's older result of
+its tile is taken, and a tile alternating between the ports leaves one result
+every two cycles. Each wait points to a result that reached the east edge on
+an earlier edge, so waits cannot form a cycle. The ports take their reset from
+their own copy of the reset pipeline's last stage, placed beside them, at the
+collector's depth.
+
 Credits
 ~~~~~~~
 
@@ -390,8 +438,17 @@ inner partitions' loop is eight cycles and leaves one credit spare. The result l
 seven cycles, and the collector keeps five entries for each partition. The
 workload run measures both figures (``test=workload``, ``test=partition_peak``).
 
+Each result port gives the collector four credits. A push into the result stage
+at edge E reaches the port at E+1 and is taken at E+2 at the earliest. The
+port's taken register loads at E+2, the return register at the collector at
+E+3, and a push may use the returning credit on edge E+4, since the push reads
+the return register as well as the counter. Four credits therefore carry one
+result a cycle on each port, and the loop must not grow. The port holds at
+most four results in its output register, queue and wait register.
+
 The core is idle only when the distributor's credit counters are back at five,
-and the stages hold no block, result, credit pulse, fill beat, request or grant.
+the collector's result credit counters are back at four, and the stages hold no
+block, result, credit pulse, fill beat, request or grant.
 A block that has left a stage for a partition's pin register is then still
 counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule. ``CTRL.flush``
 reads 0 only when the partitions' ``flush_busy`` copies have dropped and the
@@ -400,9 +457,9 @@ link has no evict message granted or waiting.
 Latency
 -------
 
-A block for an outer partition passes 15 registers between the pins, and its
+A block for an outer partition passes 16 registers between the pins, and its
 result is taken on the edge after the last one. A block for an inner partition
-skips the two spine stages and passes 13. The distributor looks up the slot,
+skips the two spine stages and passes 14. The distributor looks up the slot,
 steers the block and checks its credit in the cycle after acceptance, so its
 work ends at the spine register. The result leaves P5 straight into the
 partition's output register while the result queue is empty, and the collector
@@ -446,21 +503,25 @@ edge that accepts the block, for an outer partition.
      - collector buffer
      - spine centre
    * - 13
-     - collector arbiter output
-     - spine centre
+     - collector arbiter output, the candidate register
+     - spine centre, east end
    * - 14
-     - output skid buffer
-     - east edge
+     - result stage
+     - halfway to the east edge
    * - 15
+     - output register of the result port
+     - east edge
+   * - 16
      - result taken
      - 
 
-The result is taken 15 cycles after the block, or 16 when the block reaches P0
+The result is taken 16 cycles after the block, or 17 when the block reaches P0
 on an odd cycle and waits one cycle to issue. An inner partition's result is
-taken after 13 or 14 cycles. The interface allows 17, so one cycle remains for
-a wire stage that layout may still ask for, on the path from the collector to
-the east-edge skid buffers if anywhere. The testbench measures the worst figure
-as ``bench_latency_cycles`` in ``test=latency``.
+taken after 14 or 15 cycles. The interface allows 17, so the result path can
+take no further register. The result stage spends the cycle that the first
+layout kept in reserve: with the ports at the east edge, the collector's
+decisions read their state across about 300 um in one cycle. The testbench
+measures the worst figure as ``bench_latency_cycles`` in ``test=latency``.
 
 Floorplan
 ---------
@@ -581,7 +642,10 @@ The spine holds the top's units:
 - at the middle of each half, on the centre side of the outer partitions'
   pins: the spine stage of those two partitions
 - at the west end: the AHB register block and the TAP
-- at the east end: the output skid buffers of the two result ports
+- halfway between the collector's candidate registers and the east edge: the
+  result stages of both ports
+- at the east end: the output registers, queues and wait registers of the two
+  result ports, with their own copy of the reset pipeline's last stage
 - beside each partition's west corner: the scan configuration muxes of that
   partition
 
@@ -830,11 +894,12 @@ outside and the 27 ps uncertainty.
    * - ``resN_valid``, ``resN_data``
      - 591 ps
      - 291 ps
-     - output skid register at the east edge and one buffer, about 165 ps
+     - output register at the east edge and one buffer, about 165 ps
    * - ``resN_ready``
      - 591 ps
      - 291 ps
-     - one buffer and straight into a skid buffer register, about 85 ps
+     - one buffer and straight into the output register's clock gate and the
+       port's valids, about 85 ps
    * - ``smpN_valid``, ``smpN_data``, ``smpN_ready``
      - 409 ps
      - 473 ps
@@ -857,8 +922,9 @@ outside and the 27 ps uncertainty.
      - a register on the falling edge of ``tck``
 
 The result ports take 65% of the period outside, so the result can pass only a
-register and a buffer inside. ``resN_ready`` goes straight into a register,
-which is why each result port has a two-entry skid buffer at the east edge.
+register and a buffer inside. ``resN_ready`` goes straight into registers,
+which is why each result port keeps its output register, queue and wait
+register at the east edge, and every decision there reads registered state.
 
 The reset pins are asynchronous. The SDC bounds each by one period of its
 clock, to the first stage of its synchronizer or, for ``tap_trst_n``, to the TAP

@@ -31,9 +31,10 @@ package dsu_ref;
 
   // Accepting edge to result taken, no miss and no other traffic, for a block
   // that reaches P0 on an even cycle; one more on an odd cycle. The outer
-  // partitions' blocks and results pass a spine stage each way.
-  localparam int OUTER_LATENCY = 15;
-  localparam int INNER_LATENCY = 13;
+  // partitions' blocks and results pass a spine stage each way, and every
+  // result passes the result stage on its way to the east edge.
+  localparam int OUTER_LATENCY = 16;
+  localparam int INNER_LATENCY = 14;
   localparam int LATENCY_LIMIT = 17;
 
   // rst_n released at the pin to l2_link_active high: the tag walk of 256

@@ -13,7 +13,7 @@ define model_newline
 endef
 
 # Each configuration is a model file with some of its constants changed.
-MODEL_CONFIGS := link link_steady pipeline pipeline_slots
+MODEL_CONFIGS := link link_steady pipeline pipeline_slots result_ports
 model_file_link := link.m
 model_edit_link :=
 model_file_link_steady := link.m
@@ -22,6 +22,8 @@ model_file_pipeline := pipeline.m
 model_edit_pipeline :=
 model_file_pipeline_slots := pipeline.m
 model_edit_pipeline_slots := -e 's/RAW_SLOTS: 4;/RAW_SLOTS: 3;/' -e 's/RESULT_ENTRIES: 3;/RESULT_ENTRIES: 2;/' -e 's/BLOCKS: 4;/BLOCKS: 5;/'
+model_file_result_ports := result_ports.m
+model_edit_result_ports :=
 
 # Build and run one configuration from the sources in $(1) into the folder
 # $(2). The edit must change the file, or the configuration is not the one
@@ -85,8 +87,8 @@ model-faults:
 define model_fault
 	rm -rf $(2)
 	mkdir -p $(2)/model
-	cp model/link.m model/pipeline.m $(2)/model/
+	cp model/link.m model/pipeline.m model/result_ports.m $(2)/model/
 	patch -s -d $(2) -p1 < $(1)
-	sed -i 's/cover "[^"]*" true;//' $(2)/model/link.m $(2)/model/pipeline.m
+	sed -i 's/cover "[^"]*" true;//' $(2)/model/link.m $(2)/model/pipeline.m $(2)/model/result_ports.m
 	$(foreach config,$(filter $(word 2,$(subst _, ,$(basename $(notdir $(1)))))%,$(MODEL_CONFIGS)),$(call model_run,$(2)/model,$(2),$(config))$(model_newline))
 endef

@@ -57,7 +57,7 @@ module dsu_top (
   wire       reset_seen_n;
   wire       stage_rst_n;
   wire [3:0] inner_rst_n;         // u_part1, u_part2, u_part5, u_part6
-  wire [4:0] unit_rst_n;
+  wire [5:0] unit_rst_n;
 
   dsu_top_reset u_reset (
     .clk         (clk),
@@ -157,6 +157,7 @@ module dsu_top (
   dsu_top_collector u_collector (
     .clk        (clk),
     .rst_n      (unit_rst_n[1]),
+    .port_rst_n (unit_rst_n[5]),
     .seen_n     (reset_seen_n),
     .scan_en    (scan_en),
     .res_valid  (res_valid),

@@ -1,7 +1,8 @@
-// Result collector: partition result buffers, port arbiters and the two result ports.
+// Result collector: partition result buffers, port arbiters, result stages and the two result ports.
 module dsu_top_collector (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,   // the same stage of the reset pipeline, placed beside the ports
   input  wire         seen_n,       // synchronized rst_n, ahead of the unit reset
   input  wire         scan_en,
 
@@ -16,7 +17,7 @@ module dsu_top_collector (
   input  wire         res1_ready,
   output wire [63:0]  res1_data,
 
-  output wire [1:0]   taken,
+  output wire [1:0]   taken,        // returned taken pulses, a cycle after the ports
   output reg          empty
 );
 
@@ -149,39 +150,19 @@ module dsu_top_collector (
   end
 
   // PORT SELECTION
-  // Each port picks one head a cycle into its candidate register, which then feeds the port's skid
-  // buffer. Results of one tile come from one partition buffer, so any result of the head's tile
-  // already in a port is older than the head.
-  // A head may follow an older result of its tile on the other port once that result is at the other
-  // port's output register, so a tile alternating between the ports keeps one result every two cycles.
-  // It then waits in its port's wait register until that result is taken, and results of other tiles
-  // pass it there.
-  wire        port0_can_push;
-  wire        port1_can_push;
-  wire        port0_out_valid;
-  wire        port1_out_valid;
-  wire        port0_skid_valid;
-  wire        port1_skid_valid;
-  wire [19:0] port0_out_tile;
-  wire [19:0] port1_out_tile;
-  wire [19:0] port0_skid_tile;
-  wire [19:0] port1_skid_tile;
+  // Each port picks one head a cycle into its candidate register, which pushes it into the port's result
+  // stage when the port has a credit. The ports keep the order of one tile's results across both ports at
+  // the east edge, so the collector reads nothing from them but the credits.
+  // Results of one tile come from one partition buffer, so any result of the head's tile already pushed
+  // is older than the head.
   reg         candidate0_valid;
   reg         candidate1_valid;
   wire [54:0] candidate0_data;
   wire [54:0] candidate1_data;
-  reg         wait0_valid;
-  reg         wait1_valid;
-  wire [54:0] wait0_data;
-  wire [54:0] wait1_data;
   wire [19:0] candidate0_tile;
   wire [19:0] candidate1_tile;
-  wire [19:0] wait0_tile;
-  wire [19:0] wait1_tile;
   wire        push0;
   wire        push1;
-  wire [54:0] push0_data;
-  wire [54:0] push1_data;
   wire        select0;
   wire        select1;
   reg  [7:0]  request0;
@@ -190,99 +171,40 @@ module dsu_top_collector (
   reg         head_valid;
   reg         head_port;
 
-  // Ordering against the other port's output register
-  wire        candidate0_behind;
-  wire        candidate1_behind;
-  wire        wait0_behind;
-  wire        wait1_behind;
-  wire        release0;
-  wire        release1;
-  wire        advance0;
-  wire        advance1;
-  wire        park0;
-  wire        park1;
-
   assign candidate0_tile = candidate0_data[51:32];
   assign candidate1_tile = candidate1_data[51:32];
-  assign wait0_tile = wait0_data[51:32];
-  assign wait1_tile = wait1_data[51:32];
 
-  assign candidate0_behind = port1_out_valid & (candidate0_tile == port1_out_tile);
-  assign candidate1_behind = port0_out_valid & (candidate1_tile == port0_out_tile);
-  assign wait0_behind = port1_out_valid & (wait0_tile == port1_out_tile);
-  assign wait1_behind = port0_out_valid & (wait1_tile == port0_out_tile);
+  // CREDITS
+  // Four a port, one for each result between the push and the return of its taken pulse. A returning
+  // credit serves on the edge it is counted, so four sustain a result a cycle.
+  reg  [2:0]  credit0;
+  reg  [2:0]  credit1;
+  reg  [1:0]  returned;
+  wire [1:0]  port_taken;
 
-  // The wait register goes first, then the candidate
-  assign release0 = wait0_valid & ~wait0_behind & port0_can_push;
-  assign release1 = wait1_valid & ~wait1_behind & port1_can_push;
-  assign advance0 = candidate0_valid & ~candidate0_behind & port0_can_push & ~release0;
-  assign advance1 = candidate1_valid & ~candidate1_behind & port1_can_push & ~release1;
-  assign park0 = candidate0_valid & candidate0_behind & (~wait0_valid | release0);
-  assign park1 = candidate1_valid & candidate1_behind & (~wait1_valid | release1);
+  assign push0 = candidate0_valid & ((credit0 != 3'd0) | returned[0]);
+  assign push1 = candidate1_valid & ((credit1 != 3'd0) | returned[1]);
 
-  assign push0 = release0 | advance0;
-  assign push1 = release1 | advance1;
-  assign push0_data = release0 ? wait0_data : candidate0_data;
-  assign push1_data = release1 ? wait1_data : candidate1_data;
-
-  // A candidate surely leaves when the wait register is empty and the port can take a result.
-  assign select0 = ~candidate0_valid | (~wait0_valid & port0_can_push);
-  assign select1 = ~candidate1_valid | (~wait1_valid & port1_can_push);
-
-  dsu_gated_register #(.WIDTH(55)) u_wait0 (
-    .clk         (clk),
-    .enable      (park0),
-    .test_enable (scan_en),
-    .d           (candidate0_data),
-    .q           (wait0_data)
-  );
-
-  dsu_gated_register #(.WIDTH(55)) u_wait1 (
-    .clk         (clk),
-    .enable      (park1),
-    .test_enable (scan_en),
-    .d           (candidate1_data),
-    .q           (wait1_data)
-  );
+  // A candidate leaves on this edge or is empty.
+  assign select0 = ~candidate0_valid | push0;
+  assign select1 = ~candidate1_valid | push1;
 
   // HEAD HOLDS
-  // The compares run a cycle ahead on the next head tile, against where each result can be in the
-  // cycle of the request. A port can gain a result in that cycle only from a partition picked then,
-  // and that partition sits out the next cycle, so the stale bits are safe. A result that is moving
-  // into an empty output register of the other port does not hold the head.
-  wire        candidate0_to_output;
-  wire        candidate1_to_output;
-  wire        wait0_to_output;
-  wire        wait1_to_output;
+  // A head waits while the other port's candidate holds an older result of its tile, so the results of
+  // one tile are pushed in order and on different edges. The compares run a cycle ahead on the next head
+  // tile. A candidate can gain a result in that cycle only from a partition picked then, and that
+  // partition sits out the next cycle, so the stale bits are safe.
   reg  [7:0]  held;
   reg  [7:0]  held_next;
   reg         held_for_port1;
   reg         held_for_port0;
 
-  assign candidate0_to_output = advance0 & ~port0_out_valid & ~port0_skid_valid;
-  assign candidate1_to_output = advance1 & ~port1_out_valid & ~port1_skid_valid;
-  assign wait0_to_output = release0 & ~port0_out_valid & ~port0_skid_valid;
-  assign wait1_to_output = release1 & ~port1_out_valid & ~port1_skid_valid;
-
   always @* begin
     for (p = 0; p < 8; p = p + 1) begin
       head_tile = head_info_next[p*21 +: 20];
       head_port = head_info_next[p*21 + 20];
-
-      // Head bound to port 1
-      held_for_port1 = (candidate0_valid & (candidate0_tile == head_tile) & ~candidate0_to_output)
-                     | (wait0_valid & (wait0_tile == head_tile) & ~wait0_to_output)
-                     | (port0_skid_valid & (port0_skid_tile == head_tile))
-                     | (candidate1_valid & (candidate1_tile == head_tile) & ~advance1)
-                     | (wait1_valid & (wait1_tile == head_tile) & ~release1);
-
-      // Head bound to port 0
-      held_for_port0 = (candidate1_valid & (candidate1_tile == head_tile) & ~candidate1_to_output)
-                     | (wait1_valid & (wait1_tile == head_tile) & ~wait1_to_output)
-                     | (port1_skid_valid & (port1_skid_tile == head_tile))
-                     | (candidate0_valid & (candidate0_tile == head_tile) & ~advance0)
-                     | (wait0_valid & (wait0_tile == head_tile) & ~release0);
-
+      held_for_port1 = candidate0_valid & (candidate0_tile == head_tile) & ~push0;
+      held_for_port0 = candidate1_valid & (candidate1_tile == head_tile) & ~push1;
       held_next[p] = head_port ? held_for_port1 : held_for_port0;
     end
   end
@@ -337,42 +259,80 @@ module dsu_top_collector (
     .q           (candidate1_data)
   );
 
-  // RESULT PORTS
-  dsu_top_result_port u_port0 (
+  // RESULT STAGES
+  // Halfway to the east edge, one register each, so that one tile's results reach the ports in order.
+  wire        stage0_valid;
+  wire        stage1_valid;
+  wire [54:0] stage0_data;
+  wire [54:0] stage1_data;
+
+  dsu_top_result_stage u_stage0 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .seen_n     (seen_n),
-    .scan_en    (scan_en),
     .push       (push0),
-    .push_data  (push0_data),
-    .can_push   (port0_can_push),
-    .res_valid  (res0_valid),
-    .res_ready  (res0_ready),
-    .res_data   (res0_data),
-    .out_valid  (port0_out_valid),
-    .out_tile   (port0_out_tile),
-    .skid_valid (port0_skid_valid),
-    .skid_tile  (port0_skid_tile),
-    .taken      (taken[0])
+    .push_data  (candidate0_data),
+    .stage_valid(stage0_valid),
+    .stage_data (stage0_data)
+  );
+
+  dsu_top_result_stage u_stage1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (push1),
+    .push_data  (candidate1_data),
+    .stage_valid(stage1_valid),
+    .stage_data (stage1_data)
+  );
+
+  // RESULT PORTS
+  wire [4:0]  port0_slot_valid;
+  wire [4:0]  port1_slot_valid;
+  wire [99:0] port0_slot_tile;
+  wire [99:0] port1_slot_tile;
+  wire [19:0] port0_taken_tile;
+  wire [19:0] port1_taken_tile;
+
+  dsu_top_result_port u_port0 (
+    .clk              (clk),
+    .rst_n            (port_rst_n),
+    .seen_n           (seen_n),
+    .scan_en          (scan_en),
+    .arrive_valid     (stage0_valid),
+    .arrive_data      (stage0_data),
+    .res_valid        (res0_valid),
+    .res_ready        (res0_ready),
+    .res_data         (res0_data),
+    .slot_valid       (port0_slot_valid),
+    .slot_tile        (port0_slot_tile),
+    .taken            (port_taken[0]),
+    .taken_tile       (port0_taken_tile),
+    .other_valid      (port1_slot_valid),
+    .other_tile       (port1_slot_tile),
+    .other_taken      (port_taken[1]),
+    .other_taken_tile (port1_taken_tile)
   );
 
   dsu_top_result_port u_port1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .seen_n     (seen_n),
-    .scan_en    (scan_en),
-    .push       (push1),
-    .push_data  (push1_data),
-    .can_push   (port1_can_push),
-    .res_valid  (res1_valid),
-    .res_ready  (res1_ready),
-    .res_data   (res1_data),
-    .out_valid  (port1_out_valid),
-    .out_tile   (port1_out_tile),
-    .skid_valid (port1_skid_valid),
-    .skid_tile  (port1_skid_tile),
-    .taken      (taken[1])
+    .clk              (clk),
+    .rst_n            (port_rst_n),
+    .seen_n           (seen_n),
+    .scan_en          (scan_en),
+    .arrive_valid     (stage1_valid),
+    .arrive_data      (stage1_data),
+    .res_valid        (res1_valid),
+    .res_ready        (res1_ready),
+    .res_data         (res1_data),
+    .slot_valid       (port1_slot_valid),
+    .slot_tile        (port1_slot_tile),
+    .taken            (port_taken[1]),
+    .taken_tile       (port1_taken_tile),
+    .other_valid      (port0_slot_valid),
+    .other_tile       (port0_slot_tile),
+    .other_taken      (port_taken[0]),
+    .other_taken_tile (port0_taken_tile)
   );
+
+  assign taken = returned;
 
   // POINTERS AND CREDITS
   reg [23:0] write_next;
@@ -398,8 +358,9 @@ module dsu_top_collector (
       candidate1_valid <= 1'b0;
       popped <= 8'd0;
       held <= 8'd0;
-      wait0_valid <= 1'b0;
-      wait1_valid <= 1'b0;
+      credit0 <= 3'd4;
+      credit1 <= 3'd4;
+      returned <= 2'd0;
       last0 <= 3'd7;
       last1 <= 3'd7;
       empty <= 1'b0;
@@ -411,18 +372,20 @@ module dsu_top_collector (
       res_credit <= pop;
       popped <= pop;
       held <= held_next;
-      candidate0_valid <= (grant0 != 8'd0) | (candidate0_valid & ~advance0 & ~park0);
-      candidate1_valid <= (grant1 != 8'd0) | (candidate1_valid & ~advance1 & ~park1);
-      wait0_valid <= park0 | (wait0_valid & ~release0);
-      wait1_valid <= park1 | (wait1_valid & ~release1);
+      candidate0_valid <= (grant0 != 8'd0) | (candidate0_valid & ~push0);
+      candidate1_valid <= (grant1 != 8'd0) | (candidate1_valid & ~push1);
+      credit0 <= credit0 - {2'd0, push0} + {2'd0, returned[0]};
+      credit1 <= credit1 - {2'd0, push1} + {2'd0, returned[1]};
+      returned <= port_taken;
       if (grant0 != 8'd0) begin
         last0 <= grant0_index;
       end
       if (grant1 != 8'd0) begin
         last1 <= grant1_index;
       end
-      empty <= ~|arrive_valid & ~|occupancy & ~|res_credit & ~candidate0_valid & ~candidate1_valid & ~wait0_valid & ~wait1_valid
-             & ~port0_out_valid & ~port0_skid_valid & ~port1_out_valid & ~port1_skid_valid;
+      // Counters at four leave no result in a stage, queue or port, and no credit on its way back.
+      empty <= ~|arrive_valid & ~|occupancy & ~|res_credit & ~candidate0_valid & ~candidate1_valid
+             & (credit0 == 3'd4) & (credit1 == 3'd4);
     end
   end
 

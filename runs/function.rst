@@ -1,6 +1,53 @@
 Function sign-off
 =================
 
+Result-stage RTL
+----------------
+
+``signoff run signoff/dsu_top.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the result-stage RTL (specification, "Result ports"), on a machine
+shared with place and route. The partition's RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pin-register RTL
+     - result-stage RTL
+   * - bench
+     - 17 of 17 items
+     - 17 of 17 items
+   * - samples per cycle, partition blocks per cycle
+     - 32, 0.5
+     - 32, 0.5
+   * - worst latency (``test=latency``)
+     - 16 cycles
+     - 17 cycles (outer 16 and 17, inner 14 and 15)
+   * - lines, branches
+     - 99.61%, 99.52%
+     - 99.62%, 99.55%
+   * - mutants, all modules and control logic
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+New bench cases in ``test=pipeline``: one tile's results alternating between
+the ports leave two edges apart, a tile's older result taken before, on and
+after the edge its younger result of the other port arrives keeps the order,
+and with port 0 stalled the results of other tiles leave on port 1 while one
+result of port 0's tile waits aside. Each was seen to fail with its
+``+wrong=`` plusarg (``alternate``, ``arrival``, ``meeting``).
+
+The draw left three survivors. Two are the input queue's ``!push`` and lockup
+latch 86, argued below. The third is new:
+
+- Result port, ``count != 3'd0`` stuck at 1 in the count decrement: a count
+  would drop below zero on a take of its tile by the other port. A result's
+  count is zero only when no older result of its tile is left on the other
+  port, and any younger result of its tile there counts this one and waits
+  for it, so the other port takes no result of that tile while the count is
+  zero. The guard changes nothing at the ports. The result port model checks
+  that no count underflows under the same rules (``doc/model_checking.rst``).
+
 Pin-register RTL, mutant survivors
 ----------------------------------
 

@@ -250,3 +250,60 @@ along the south edge nearly empty. The slow detailed route may follow from
 that density; it was not tried with another placement density.
 
 .. image:: dsu_partition_routed_day6.png
+
+Seventh day: routed repair in the flow
+--------------------------------------
+
+``make partition-abstract`` on the sixth day's routed partition ran the routed
+repair, the final stage and the three views, on 8 threads, 09:24 to 13:57
+UTC. The repair changed the same 11 cells and 24 nets as in its trial, and its
+router stopped on DRT-1231 three times, each on a scan pin of an untouched
+flop:
+
+- ``u_pipeline.u_s4_depth.g_group[5].value[22]/SI`` in the first pass;
+- ``u_pipeline.u_s6_values.g_group[0].value[17]/SE`` in the first pass;
+- ``u_forward_queue.g_buffer[1].u_buffer.g_group[4].value[7]/SI`` in a
+  later optimization pass.
+
+Each time the pin's net lost its wire and the router ran again from the
+start. The router reports this error when a pin belongs to a net in a
+worker's box but none of the pin's access points lie inside that box. Access
+points computed again on the unchanged database were the same as the stored
+ones for all 166,599 pins that had them, so the access points do not move. The
+stopped pins sat 40 to 60 um from any new cell.
+
+The fourth run ended its passes with 2,609 violations that no pass reduced:
+2,503 metal spacing (1,200 on M1, 1,285 on M2), 69 shorts and 37 others,
+spread over the partition, many between the clock nets behind the
+``u_s4_plane`` and ``u_s6_plane`` gates and VSS. The stage checks only that
+every net is routed, so the final stage and the views went ahead. The flow's
+report after extraction reads +4.2 ps setup at SS and +4.3 ps hold at FF.
+
+Sign-off on the repaired database (``signoff run signoff/dsu_partition.toml
+-j 8``, out folder ``build/signoff/dsu_partition``, started 14:31 UTC):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  slack        72 of 73 items passed
+         fail pending/*: nothing fails under the pending row dsu_partition:slack: remove the row
+   FAIL  electrical   25 of 26 items passed
+         fail pending/*: nothing fails under the pending row dsu_partition:electrical: remove the row
+   PASS  placement, size, grid, structure, design, equiv, crossings, lvs, macros,
+         parasitics, corners, rtl, lock
+
+Setup is +4.2 ps at SS and hold +6.8 ps at FF in func, capture and mbist, and
+no pin is over the slew limit, so both pending rows were removed. The router's
+violations are mostly against the double spacing of the clock nets'
+non-default rule, which sign-off's routing check does not apply. The bench,
+coverage, mutants, gate simulation, power and IR items did not run: their
+bench did not build, because the partition's bench file list lacked the top's
+new reset cell (``rtl/dsu_reset_stage.v``). The list now has it, and the
+partition's bench passes again (``build/signoff/dsu_partition.benchchk``);
+those items were not run again on this database. The deck check (drc) was
+still running when these figures were recorded.
+
+What was not tried: a lower placement density, which would spread the
+partition's cells into the empty south rows (43.9% of the free area at a
+target density of 0.60) and should shorten the three-hour detailed route.

@@ -260,6 +260,26 @@ router's count, and area is the core in um2.
      - not run
      - 256,125
      - ``top_clock_tree.rst``
+   * - seventh day, routed repair in the flow
+     - partition
+     - repaired and routed, final
+     - +4.2 (flow, extracted)
+     - 0
+     - +4.3
+     - not recorded
+     - 2,609
+     - 21,549
+     - ``partition_input_path.rst``
+   * - seventh day, tree-stage trial, reset copies and result stage
+     - top
+     - tree, after repair
+     - -253.3
+     - -101,735.9 (repair's figure)
+     - -20.6 (repair's figure)
+     - not run
+     - not run
+     - 256,125
+     - ``top_clock_tree.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -287,3 +287,57 @@ The trial's placed report also met GRT-0229 (an edge usage of 65535) in the
 congestion route at gcell (334, 195). The report now records the error and
 the stage goes on. The route stage's own global route has not been run on
 this placement.
+
+Seventh day: reset copies and result stage
+------------------------------------------
+
+Two causes from the trials above were fixed before the next one.
+
+- Synthesis had merged the reset pipeline's nine centre copies and both spine
+  stages' reset registers, which all load the centre register, into one flop
+  in the east stage (``u_stage_east.reset_n``). That flop reset the
+  distributor's slot clock gates across about 430 um (966 ps). Each copy is
+  now a kit flip-flop cell (``rtl/dsu_reset_stage.v``), which synthesis keeps.
+- With the ports at the east edge, the collector read their state in the same
+  cycle as its decisions, so those paths crossed about 300 um twice. The
+  result path now has a result stage and keeps the cross-port order at the
+  east edge (specification, "Result ports"; design review, "Result stage
+  review"). ``flow/scripts/top_regions.tcl`` puts the stages halfway and the
+  ports, the cells on the ``res*`` pins, the unnamed cells that feed only the
+  ports and the ports' reset copy at the east edge (1,483 cells join by
+  connectivity).
+
+Trial ``make top-cts`` with ``TOP_EARLY=1`` and the partition's tree-stage
+views, 5 threads, in a separate build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - ports at the east edge, sixth day
+     - reset copies only
+     - reset copies and result stage
+   * - placed worst setup (ideal clock)
+     - not recorded
+     - -205.5 ps (``u_port0`` gate enable), ``res0_valid`` -202.4 ps
+     - -170.0 ps (``u_distributor.u_stream1``), TNS -164.3 ns
+   * - tree stage, before repair
+     - -392.4 ps
+     - not run
+     - -345.0 ps (slot gate enable ``gen_slot[3]``), 4,318 endpoints
+   * - tree stage, after its repair
+     - not recorded
+     - not run
+     - -253.3 ps, 4,202 endpoints, 1,231 hold buffers
+
+After the tree stage's repair the worst endpoint was
+``u_collector.u_port1.queue_valid[1]``: ``res1_ready`` arrives at 608 ps and
+passed about six gates and three wire buffers to the queue's valid flops. The
+port now works out the next state of its valids and pointers for both values
+of the ready pin and selects with it last (RTL after this trial, not yet
+placed). The placed worst paths that remain are the distributor's stream
+registers (-170 ps) and the collector's head hold (``held[7]``, -169 ps, from
+the arrive registers through the tile compares). The tree stage's final
+report read -859 ps of setup with clock latencies up to 859 ps at the
+register groups; it was not read further. Global route and detailed route
+were not run on this RTL. Placed picture: ``dsu_top_placed_day7_trial.png``.

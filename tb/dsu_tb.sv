@@ -3033,6 +3033,11 @@ module dsu_tb;
     ready_stall[0] = 1'b0;
     wait_drained(4000);
 
+    // Result ports, one tile on both
+    ports_alternating();
+    ports_take_at_arrival();
+    ports_meeting();
+
     // Both result ports stalled with blocks for partition 7 on both inputs:
     // its collector buffer fills behind the stage, and no result is lost.
     tile = tile_address(7, 65, 0);
@@ -3196,6 +3201,216 @@ module dsu_tb;
     expect_result(spill_tag, 16'hFFFF, 1'b0, "spilling block");
     expect_result(miss_tag, 16'hFFFF, 1'b0, "conflict miss behind a spill");
     expect_result(tag, 16'h0000, 1'b1, "block after the spill");
+  endtask
+
+  // DIRECTED: RESULT PORTS
+
+  // Blocks offered at a negedge with cycle even are taken on an odd edge, on
+  // an idle unit, so that pairs offered this way meet the same P0 parity.
+  task automatic even_negedge();
+    do
+      @(negedge clk);
+    while (cycle % 2 != 0);
+  endtask
+
+  // Releases a stalled result port so that its ready is first high on the
+  // edge that reads cycle take_edge.
+  task automatic ready_from(input int port, input longint take_edge);
+    do
+      @(negedge clk);
+    while (cycle < take_edge - 1);
+    ready_stall[port] = 1'b0;
+  endtask
+
+  // One tile alternating between the inputs, both result ports ready: its
+  // results leave in acceptance order, one every two cycles once the
+  // partition's pipeline is full.
+  task automatic ports_alternating();
+    logic [19:0] tile;
+    int by_seq [longint];
+    int previous;
+    int earlier;
+    int later;
+    int count;
+    int crossed;
+    int spacing;
+
+    tile = tile_address(7, 72, 0);
+    preload(tile, raw_tile(72, 24'h300000, 20'h00020, 20'h00020));
+    void'(simple_block(0, tile, 0, 1));
+    wait_drained(2000);
+
+    // Twenty blocks, inputs alternating
+    for (int n = 0; n < 20; n++)
+      void'(simple_block(n % 2, tile, n % 4, 1));
+    wait_drained(2000);
+    for (int tag = next_tag - 20; tag < next_tag; tag++)
+      by_seq[block_seq[tag]] = tag;
+
+    // Neighbours in acceptance order
+    spacing = wrong == "alternate" ? 3 : 2;
+    previous = -1;
+    count = 0;
+    crossed = 0;
+    foreach (by_seq[seq]) begin
+      int tag;
+      tag = by_seq[seq];
+      if (previous >= 0) begin
+        earlier = wrong == "alternate" ? tag : previous;
+        later = wrong == "alternate" ? previous : tag;
+        crossed += block_input[tag] != block_input[previous];
+        if ((block_input[tag] == block_input[previous]) != (wrong == "alternate"))
+          fail($sformatf("ports alternating: blocks %0d and %0d on port %0d and %0d, neighbours in acceptance order",
+                         block_seq[previous], block_seq[tag], block_input[previous], block_input[tag]));
+        if (block_result_cycle[later] <= block_result_cycle[earlier])
+          fail($sformatf("ports alternating: result of block %0d left on edge %0d, not after that of block %0d on edge %0d",
+                         block_seq[later], block_result_cycle[later], block_seq[earlier], block_result_cycle[earlier]));
+        if (count >= 6 && block_result_cycle[tag] - block_result_cycle[previous] != spacing)
+          fail($sformatf("ports alternating: results of blocks %0d and %0d of tile %05h left %0d cycles apart, expected %0d",
+                         block_seq[previous], block_seq[tag], tile, block_result_cycle[tag] - block_result_cycle[previous],
+                         spacing));
+      end
+      previous = tag;
+      count++;
+    end
+    $display("ports alternating: %0d results of tile %05h, %0d of %0d neighbours on the other port, last taken on cycle %0d",
+             count, tile, crossed, count - 1, block_result_cycle[previous]);
+  endtask
+
+  // The older result of a tile waits on its stalled port and is taken one
+  // edge before the younger result of the other port reaches the east edge,
+  // on that edge, or one to three edges after it. A first pair with both
+  // ports ready finds the arrival, since the younger then loads its output
+  // register as it arrives and is taken on the next edge.
+  task automatic ports_take_at_arrival();
+    logic [19:0] tile;
+    int older;
+    int younger;
+    longint offset;
+    longint arrival;
+    longint relative;
+    logic [2:0] reached;
+
+    tile = tile_address(2, 73, 0);
+    preload(tile, raw_tile(73, 24'h500000, 20'h00040, 20'hFFFC0));
+    void'(simple_block(0, tile, 0, 1));
+    wait_drained(2000);
+
+    // Older on each port in turn
+    for (int port = 0; port < 2; port++) begin
+      reached = '0;
+      offset = 0;
+      for (int shift = -2; shift <= 3; shift++) begin
+        even_negedge();
+        ready_stall[port] = shift > -2;
+        older = simple_block(port, tile, 0, 1);
+        @(negedge clk);
+        younger = simple_block(1 - port, tile, 1, 1);
+        while (block_status[younger] == QUEUED)
+          @(negedge clk);
+        if (shift == -2) begin
+          wait_drained(500);
+          offset = block_result_cycle[younger] - 1 - block_cycle[younger];
+          $display("younger result of a pair reaches port %0d %0d cycles after its block is taken", 1 - port, offset);
+          continue;
+        end
+
+        // Release around the arrival
+        arrival = block_cycle[younger] + offset;
+        ready_from(port, arrival + shift + (wrong == "arrival" ? 2 : 0));
+        wait_drained(500);
+        relative = block_result_cycle[older] - arrival;
+        reached[relative < 0 ? 0 : relative == 0 ? 1 : 2] = 1'b1;
+        $display("older result on port %0d taken %0d cycles after the younger reached port %0d, younger taken %0d after it",
+                 port, relative, 1 - port, block_result_cycle[younger] - block_result_cycle[older]);
+        if ((block_result_cycle[younger] > block_result_cycle[older]) == (wrong == "arrival"))
+          fail($sformatf("tile %05h: result of block %0d left port %0d on edge %0d, that of older block %0d port %0d on edge %0d",
+                         tile, block_seq[younger], 1 - port, block_result_cycle[younger], block_seq[older], port,
+                         block_result_cycle[older]));
+      end
+      if (reached != 3'b111)
+        fail($sformatf("older result on port %0d: takes before, on and after the younger's arrival reached as %03b",
+                       port, reached));
+    end
+  endtask
+
+  // Meeting case of the interface: port 0 stalled while port 1 runs. A
+  // result waits aside on port 1 behind its tile's older result on port 0,
+  // and results of other partitions' tiles taken after it still leave on
+  // port 1. A second result of the tile then waits on port 1, and the
+  // interface lets the results behind it wait too.
+  task automatic ports_meeting();
+    logic [19:0] tile;
+    logic [19:0] others [6];
+    int held;
+    int aside;
+    int second;
+    int passing [6];
+    int behind [6];
+    int waited;
+    int passed;
+    int left;
+
+    // One tile of partition 1, six of other partitions
+    tile = tile_address(1, 74, 0);
+    preload(tile, raw_tile(74, 24'h380000, 20'h00010, 20'h00030));
+    void'(simple_block(0, tile, 0, 1));
+    for (int k = 0; k < 6; k++) begin
+      others[k] = tile_address(k == 0 ? 0 : k + 1, 74, 0);
+      preload(others[k], raw_tile(75 + k, 24'h380000, 20'h00010, 20'h00030));
+      void'(simple_block(1, others[k], 0, 1));
+    end
+    wait_drained(2000);
+
+    // Held on port 0, aside on port 1
+    ready_stall[0] = 1'b1;
+    if (wrong == "meeting")
+      ready_stall[1] = 1'b1;
+    held = simple_block(0, tile, 0, 1);
+    aside = simple_block(1, tile, 1, 1);
+    wait_cycles(4);
+
+    // Other tiles pass on port 1
+    for (int k = 0; k < 6; k++)
+      passing[k] = simple_block(1, others[k], k % 4, 1);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      passed = 0;
+      for (int k = 0; k < 6; k++)
+        passed += block_status[passing[k]] == DONE;
+    end while (passed < 6 && waited < 80);
+    for (int k = 0; k < 6; k++)
+      if (block_status[passing[k]] != DONE)
+        fail($sformatf("result of tile %05h (block %0d) did not leave port 1 while block %0d of tile %05h waited aside",
+                       others[k], block_seq[passing[k]], block_seq[aside], tile));
+    ready_stall[1] = 1'b0;
+
+    // Second waiting result and the results behind it
+    second = simple_block(1, tile, 2, 1);
+    wait_cycles(4);
+    for (int k = 0; k < 6; k++)
+      behind[k] = simple_block(1, others[k], (k + 1) % 4, 1);
+    wait_cycles(40);
+    left = 0;
+    for (int k = 0; k < 6; k++)
+      left += block_status[behind[k]] == DONE;
+    $display("meeting case: %0d of 6 other results passed in %0d cycles, %0d of 6 behind the second waiting result left",
+             passed, waited, left);
+    if (wrong == "meeting" && left < 6)
+      fail($sformatf("%0d results of other tiles behind block %0d of tile %05h did not leave port 1", 6 - left,
+                     block_seq[second], tile));
+
+    // Release, then the tile's order
+    ready_stall[0] = 1'b0;
+    wait_drained(2000);
+    if (!(block_result_cycle[held] < block_result_cycle[aside]
+          && (wrong == "meeting" ? block_result_cycle[second] < block_result_cycle[aside]
+                                 : block_result_cycle[aside] < block_result_cycle[second])))
+      fail($sformatf("tile %05h: results of blocks %0d, %0d and %0d left on edges %0d, %0d and %0d", tile,
+                     block_seq[held], block_seq[aside], block_seq[second], block_result_cycle[held],
+                     block_result_cycle[aside], block_result_cycle[second]));
   endtask
 
   // DIRECTED: LINK AND REGISTERS

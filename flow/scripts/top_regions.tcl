@@ -37,7 +37,10 @@ proc data_pin_range {name} {
     return [list $low $high]
 }
 
-proc place_unit {name x_low x_high y_low y_high patterns} {
+# The unit's cells: those whose names match, and with -ports, also the cells
+# that read those input ports and the unnamed cells that drive only the unit
+# (synthesis names the logic between a unit's registers after no module).
+proc place_unit {name x_low x_high y_low y_high patterns {ports {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set members {}
@@ -51,6 +54,9 @@ proc place_unit {name x_low x_high y_low y_high patterns} {
                 break
             }
         }
+    }
+    if {[llength $ports]} {
+        set members [concat $members [unit_glue $members $ports]]
     }
     set count [llength $members]
     if {!$count} {
@@ -86,6 +92,93 @@ proc place_unit {name x_low x_high y_low y_high patterns} {
         [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] $moved]
 }
 
+proc unit_glue {members ports} {
+    set block [ord::get_db_block]
+    foreach inst $members {
+        set member([$inst getName]) 1
+    }
+
+    # Cells on the unit's port nets, through buffers
+    set glue {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $ports {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+                set unit_net([[$bterm getNet] getName]) 1
+                break
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isFixed] || [info exists member([$inst getName])]} {
+                    continue
+                }
+                set member([$inst getName]) 1
+                lappend glue $inst
+                if {[regexp {^(BUFx|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+
+    # Unnamed and repair cells whose outputs feed only the unit, six levels back
+    for {set level 0} {$level < 6} {incr level} {
+        set new {}
+        foreach inst [$block getInsts] {
+            set inst_name [$inst getName]
+            if {[$inst isFixed] || [info exists member($inst_name)] || ![regexp {^(_\d+_|place\d+|wire\d+|input\d+|output\d+|rebuffer\d+|split\d+|load_slew\d+)$} $inst_name]} {
+                continue
+            }
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$iterm getNet]
+                foreach bterm [$net getBTerms] {
+                    incr loads
+                    if {![info exists unit_net([$net getName])]} {
+                        set inside 0
+                    }
+                }
+                foreach load [$net getITerms] {
+                    if {$load eq $iterm} {
+                        continue
+                    }
+                    incr loads
+                    if {![info exists member([[$load getInst] getName])]} {
+                        set inside 0
+                    }
+                }
+            }
+            if {$inside && $loads} {
+                lappend new $inst
+            }
+        }
+        if {![llength $new]} {
+            break
+        }
+        foreach inst $new {
+            set member([$inst getName]) 1
+            lappend glue $inst
+        }
+    }
+    puts "top_regions: [llength $glue] cells on the unit's pins or feeding only the unit join it"
+    return $glue
+}
+
 # Spine stages
 set west_pins [data_pin_range u_part0]
 set west_inner [[[$block findInst u_part1] getBBox] xMin]
@@ -106,12 +199,21 @@ place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
 
 # Collector outputs
 place_unit collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $dbu}] \
-    $spine_bottom $spine_top {u_collector.u_candidate* u_collector.u_wait* u_collector.candidate* u_collector.wait*}
+    $spine_bottom $spine_top {u_collector.u_candidate* u_collector.candidate* u_collector.credit* u_collector.returned* u_collector.number*}
 
 # Result ports
-# The skid buffers stand at the east end, beside the resN pins, since each
-# resN_ready gates its output register's clock (specification, Floorplan). The
-# centre box above takes every u_collector cell first.
+# The output registers, queues and wait registers stand at the east end, beside
+# the resN pins, since each resN_ready goes straight into them (specification,
+# Floorplan). The centre box above takes every u_collector cell first. The
+# cells on the res pins and the unnamed cells that feed only the ports go with
+# them: in a tree-stage trial with the named cells alone, the ready pin's gate
+# stayed in the centre and its path to the clock gate read -392.4 ps. The
+# ports' copy of the reset pipeline's last stage goes with them.
 set core_east [[$block getCoreArea] xMax]
 place_unit result_ports [expr {$core_east - 40 * $dbu}] $core_east \
-    $spine_bottom $spine_top {u_collector.u_port*}
+    $spine_bottom $spine_top {u_collector.u_port* u_reset.gen_unit_stage*5*.u_stage*} {res*}
+
+# Result stages, halfway between the candidates and the ports
+set stage_x [expr {($centre + 130 * $dbu + $core_east - 40 * $dbu) / 2}]
+place_unit result_stages [expr {$stage_x - 20 * $dbu}] [expr {$stage_x + 20 * $dbu}] \
+    $spine_bottom $spine_top {u_collector.u_stage*}

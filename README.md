@@ -41,6 +41,24 @@ this RTL has been placed with its units in their boxes and tried to the tree
 stage, not yet routed (`runs/top_place.rst`, `runs/top_clock_tree.rst`). What
 is open stands in `signoff/pending`.
 
+On the seventh day the routed repair ran in the flow on that partition. Its
+router stopped three times on DRT-1231 and ended with 2,609 violations of its
+own, mostly against the clock nets' double-spacing rule. Sign-off on the
+repaired database passes slack (+4.2 ps setup at SS, +6.8 ps hold at FF),
+slew, routing, LVS and the layout checks. Its bench-based items (bench,
+coverage, mutants, gate simulation, power, IR) did not build in that run and
+were not repeated, and the deck check had not finished, so the partition is
+not signed off (`runs/partition_input_path.rst`). The top's RTL changed twice on the reason
+of its tree-stage trials: the reset pipeline's copies are kit flip-flop cells,
+since synthesis had merged them into one flop in the east stage, and each
+result port now has a result stage halfway to the east edge, credits, and the
+cross-port order kept at the east edge, which spends the latency cycle that
+the specification kept for it (`doc/design_review.rst`, "Result stage
+review"; a Murphi model of the ports, `doc/model_checking.rst`). In a trial
+to the tree stage the top then read -170.0 ps placed, and -345.0 ps before
+the tree stage's repair against -392.4 ps on the sixth day, -253.3 ps after it
+(`runs/top_clock_tree.rst`).
+
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
 partition.
@@ -55,9 +73,9 @@ table. Layout figures without a day come from the routed databases of RTL
 |---|---|---|---|
 | samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, partition and top sign-off runs |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
-| sample-to-mask latency | at most 17 cycles | 16 (outer partitions, block reaching P0 on an odd cycle; 15 on an even one, inner 13 and 14); 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
-| setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
-| hold, partition (routed, sign-off) | slack at least 0 | pin registers, sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
+| sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist (sign-off run whose bench items did not build and whose deck check had not finished); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
+| hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
 | setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func | `runs/signoff.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF | `runs/signoff.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
