@@ -301,8 +301,10 @@ coverage, mutants, gate simulation, power and IR items did not run: their
 bench did not build, because the partition's bench file list lacked the top's
 new reset cell (``rtl/dsu_reset_stage.v``). The list now has it, and the
 partition's bench passes again (``build/signoff/dsu_partition.benchchk``);
-those items were not run again on this database. The deck check (drc) was
-still running when these figures were recorded.
+those items were not run again in that run. The deck check passed (3 of 3
+items, on 47 of the die's 231 windows, 1,501 s). A second full run with the
+bench file list fixed and the two rows removed was started at 14:56 UTC
+(``build/signoff/dsu_partition.day7``).
 
 What was not tried: a lower placement density, which would spread the
 partition's cells into the empty south rows (43.9% of the free area at a

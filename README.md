@@ -47,8 +47,8 @@ own, mostly against the clock nets' double-spacing rule. Sign-off on the
 repaired database passes slack (+4.2 ps setup at SS, +6.8 ps hold at FF),
 slew, routing, LVS and the layout checks. Its bench-based items (bench,
 coverage, mutants, gate simulation, power, IR) did not build in that run and
-were not repeated, and the deck check had not finished, so the partition is
-not signed off (`runs/partition_input_path.rst`). The top's RTL changed twice on the reason
+were not repeated, so the partition is not signed off; the deck check passed
+(`runs/partition_input_path.rst`). The top's RTL changed twice on the reason
 of its tree-stage trials: the reset pipeline's copies are kit flip-flop cells,
 since synthesis had merged them into one flop in the east stage, and each
 result port now has a result stage halfway to the east edge, credits, and the
