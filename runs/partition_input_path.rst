@@ -303,8 +303,57 @@ new reset cell (``rtl/dsu_reset_stage.v``). The list now has it, and the
 partition's bench passes again (``build/signoff/dsu_partition.benchchk``);
 those items were not run again in that run. The deck check passed (3 of 3
 items, on 47 of the die's 231 windows, 1,501 s). A second full run with the
-bench file list fixed and the two rows removed was started at 14:56 UTC
-(``build/signoff/dsu_partition.day7``).
+bench file list fixed and the two rows removed, with ``--record`` since the
+layout figures had moved from the recorded run (cells 40,670 against 38,057,
+wire 372,380 um against 334,314), ran 15:30 to 16:15 UTC on 12 jobs
+(``signoff run signoff/dsu_partition.toml -j 12 --record --out
+build/signoff/dsu_partition.day7``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dsu_partition: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off, seventh day
+     - limit
+   * - setup at SS (func, capture, mbist)
+     - +4.2 ps
+     - at least 0
+   * - hold (worst, FF)
+     - +6.8 ps
+     - at least 0
+   * - slew
+     - no pin over
+     - 0.32 ns
+   * - static drop, VDD and VSS
+     - 0.339% and 0.345%
+     - 0.4%
+   * - port-register skew, SS
+     - 23.0 ps
+     - 45.5 ps
+   * - clock-pin slew, TT
+     - 51.3 ps
+     - 60 ps
+   * - power, workload at TT
+     - 40.89 mW
+     -
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 90%
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 85%, 70%
+   * - deck check
+     - pass on 47 of 231 windows
+     -
+
+The run wrote its figures to ``runs/signoff.csv``. Its verdict lines are in
+``excerpts/dsu_partition_signoff_day7.txt``. The partition's utilization
+(57% against 54%) is still an own-script miss in ``signoff/pending``.
 
 What was not tried: a lower placement density, which would spread the
 partition's cells into the empty south rows (43.9% of the free area at a

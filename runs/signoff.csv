@@ -1,17 +1,17 @@
 name,figure,value
 dsu_partition,bench_samples_per_cycle,32
-dsu_partition,cell_area_um2,6634.12
-dsu_partition,core_area_um2,20339.4
-dsu_partition,die_area_um2,21012
+dsu_partition,cell_area_um2,7363.34
+dsu_partition,core_area_um2,21515.9
+dsu_partition,die_area_um2,22175.7
 dsu_partition,excepted_endpoints,0
 dsu_partition,exceptions,4
-dsu_partition,hold_slack_ns,-0.00927
+dsu_partition,hold_slack_ns,0.006777
 dsu_partition,period_ns,0.909
-dsu_partition,power_mw,36.4583
-dsu_partition,setup_slack_ns,0.002987
-dsu_partition,synth_cells,38057
-dsu_partition,timed_endpoints,60720
-dsu_partition,wire_length_um,334314
+dsu_partition,power_mw,40.8876
+dsu_partition,setup_slack_ns,0.004228
+dsu_partition,synth_cells,40670
+dsu_partition,timed_endpoints,73616
+dsu_partition,wire_length_um,372383
 dsu_top,bench_latency_cycles,13
 dsu_top,bench_partition_blocks_per_cycle,0.5
 dsu_top,bench_samples_per_cycle,32

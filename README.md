@@ -41,14 +41,14 @@ this RTL has been placed with its units in their boxes and tried to the tree
 stage, not yet routed (`runs/top_place.rst`, `runs/top_clock_tree.rst`). What
 is open stands in `signoff/pending`.
 
-On the seventh day the routed repair ran in the flow on that partition. Its
-router stopped three times on DRT-1231 and ended with 2,609 violations of its
-own, mostly against the clock nets' double-spacing rule. Sign-off on the
-repaired database passes slack (+4.2 ps setup at SS, +6.8 ps hold at FF),
-slew, routing, LVS and the layout checks. Its bench-based items (bench,
-coverage, mutants, gate simulation, power, IR) did not build in that run and
-were not repeated, so the partition is not signed off; the deck check passed
-(`runs/partition_input_path.rst`). The top's RTL changed twice on the reason
+On the seventh day the routed repair ran in the flow on that partition, and
+`dsu_partition` reached SIGNOFF PASS in one full sign-off run on commit
+d8eef9b's flow (setup +4.2 ps at SS, hold +6.8 ps at FF, drop 0.345%, port
+skew 23.0 ps; `runs/partition_input_path.rst`). The repair's router stopped
+three times on DRT-1231 and ended with 2,609 violations of its own, mostly
+against the clock nets' double-spacing rule, which sign-off's routing and
+deck checks do not judge. The partition's utilization (57% against 54%)
+stays an own-script miss. The top is not signed off. The top's RTL changed twice on the reason
 of its tree-stage trials: the reset pipeline's copies are kit flip-flop cells,
 since synthesis had merged them into one flop in the east stage, and each
 result port now has a result stage halfway to the east edge, credits, and the
@@ -74,7 +74,7 @@ table. Layout figures without a day come from the routed databases of RTL
 | samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, partition and top sign-off runs |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
 | sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
-| setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist (sign-off run whose bench items did not build and whose deck check had not finished); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist, SIGNOFF PASS (`runs/partition_input_path.rst`); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
 | setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func | `runs/signoff.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF | `runs/signoff.rst` |
