@@ -9,7 +9,12 @@
 # placement regions it diverged (GPL-0304), since it counts the partitions
 # against each region's room. So the units' cells are moved into their boxes
 # after global placement, keeping their order in x and in y, and detailed
-# placement legalizes them there.
+# placement legalizes them there. Each unit takes with it the unnamed logic
+# and repair cells that feed only its cells: with the named cells alone, that
+# logic stayed where global placement had spread it, and the tree-stage
+# trial's distributor paths crossed it and back (placed, ideal clock: -170.0
+# ps, TNS -164.3 ns; with the logic moved as well, -147.3 ps and -69.9 ns on
+# the eighth day's run, whose ports select their next state by ready last).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {round(($::env(EDGE_MARGIN) + $::env(PARTITION_HEIGHT)) * $dbu)}]
@@ -37,9 +42,9 @@ proc data_pin_range {name} {
     return [list $low $high]
 }
 
-# The unit's cells: those whose names match, and with -ports, also the cells
-# that read those input ports and the unnamed cells that drive only the unit
-# (synthesis names the logic between a unit's registers after no module).
+# The unit's cells: those whose names match, the cells that read the given
+# input ports, and the unnamed cells that drive only the unit (synthesis names
+# the logic between a unit's registers after no module).
 proc place_unit {name x_low x_high y_low y_high patterns {ports {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -55,9 +60,7 @@ proc place_unit {name x_low x_high y_low y_high patterns {ports {}}} {
             }
         }
     }
-    if {[llength $ports]} {
-        set members [concat $members [unit_glue $members $ports]]
-    }
+    set members [concat $members [unit_glue $members $ports]]
     set count [llength $members]
     if {!$count} {
         error "top_regions: no cells match $patterns"
