@@ -123,7 +123,7 @@ module dsu_top_distributor (
   // SKID ENTRIES
   wire [4*BLOCK-1:0] entry_block;
   wire [4*STATE-1:0] entry_state;
-  wire [11:0]        entry_part;
+  wire [31:0]        entry_target;  // bit 8e+p: entry e is for partition p
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : gen_entry
@@ -143,7 +143,17 @@ module dsu_top_distributor (
         .q           (entry_state[g*STATE +: STATE])
       );
 
-      assign entry_part[g*3 +: 3] = entry_block[g*BLOCK+400 +: 3];
+      // The partition that the entry's block is for, decoded as the entry is
+      // written: the send choice then starts from these few registers
+      // rather than from the part field in the wide entry bank, and a
+      // held entry's block does not change.
+      dsu_gated_register #(.WIDTH(8)) u_target (
+        .clk         (clk),
+        .enable      (write[g]),
+        .test_enable (scan_en),
+        .d           (8'd1 << (g < 2 ? smp0_data[402:400] : smp1_data[402:400])),
+        .q           (entry_target[g*8 +: 8])
+      );
     end
   endgenerate
 
@@ -151,18 +161,14 @@ module dsu_top_distributor (
   reg  [23:0] credit_count;
   reg  [7:0]  credit_available;
   reg  [7:0]  credit_return;
-  reg  [31:0] entry_target;     // bit 8e+p: entry e is for partition p
   reg  [3:0]  blocked;
   reg  [3:0]  eligible;
 
   always @* begin
     for (e = 0; e < 4; e = e + 1) begin
-      for (p = 0; p < 8; p = p + 1) begin
-        entry_target[8*e+p] = entry_part[e*3 +: 3] == p[2:0];
-      end
       blocked[e] = 1'b0;
       for (f = 0; f < 4; f = f + 1) begin
-        if (f != e && entry_valid[f] && entry_ahead[4*e+f] && entry_part[f*3 +: 3] == entry_part[e*3 +: 3]) begin
+        if (f != e && entry_valid[f] && entry_ahead[4*e+f] && |(entry_target[8*f +: 8] & entry_target[8*e +: 8])) begin
           blocked[e] = 1'b1;
         end
       end

@@ -126,9 +126,13 @@ module dsu_top_result_port (
     .q           (output_entry)
   );
 
+  // The wait register loads the head on every edge while it is empty, and
+  // parks it by setting its valid. Its entry is read only while it is valid,
+  // so its clock gate's enable is the registered valid alone rather than the
+  // head's order decision, which sets the port's longest path.
   dsu_gated_register #(.WIDTH(55)) u_wait (
     .clk         (clk),
-    .enable      (park),
+    .enable      (~wait_valid),
     .test_enable (scan_en),
     .d           (head_entry),
     .q           (wait_entry)
