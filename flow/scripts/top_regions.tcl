@@ -45,7 +45,7 @@ proc data_pin_range {name} {
 # The unit's cells: those whose names match, the cells that read the given
 # input ports, and the unnamed cells that drive only the unit (synthesis names
 # the logic between a unit's registers after no module).
-proc place_unit {name x_low x_high y_low y_high patterns {ports {}}} {
+proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set members {}
@@ -60,7 +60,9 @@ proc place_unit {name x_low x_high y_low y_high patterns {ports {}}} {
             }
         }
     }
-    set members [concat $members [unit_glue $members $ports]]
+    if {$glue} {
+        set members [concat $members [unit_glue $members $ports]]
+    }
     set count [llength $members]
     if {!$count} {
         error "top_regions: no cells match $patterns"
@@ -178,7 +180,52 @@ proc unit_glue {members ports} {
             lappend glue $inst
         }
     }
-    puts "top_regions: [llength $glue] cells on the unit's pins or feeding only the unit join it"
+    # Unnamed and repair cells whose inputs all come from the unit, eight
+    # levels on: the registers' output inverters that drive the buses, and
+    # the selection logic that reads the unit's registers. Left where global
+    # placement put them, a stage's bus crossed from the stage to its inverter,
+    # up to 110 um away, and back to the partition pins (1,250 of the 4,820
+    # nets across the spine east of the west stage), and the collector's 40
+    # buffer entries sent their 2,240 outputs across the centre box's edge to
+    # the candidates' selection (eighth day's placement).
+    set forward_count 0
+    for {set level 0} {$level < 8} {incr level} {
+        set new {}
+        foreach inst [$block getInsts] {
+            set inst_name [$inst getName]
+            if {[$inst isFixed] || [info exists member($inst_name)] || ![regexp {^(_\d+_|place\d+|wire\d+|rebuffer\d+|split\d+|load_slew\d+)$} $inst_name]} {
+                continue
+            }
+            set inputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                incr inputs
+                if {![info exists member([[$driver getInst] getName])]} {
+                    set inside 0
+                    break
+                }
+            }
+            if {$inside && $inputs} {
+                lappend new $inst
+            }
+        }
+        if {![llength $new]} {
+            break
+        }
+        foreach inst $new {
+            set member([$inst getName]) 1
+            lappend glue $inst
+            incr forward_count
+        }
+    }
+    puts "top_regions: [llength $glue] cells on the unit's pins, feeding only the unit or driven by it alone join it ($forward_count driven)"
     return $glue
 }
 
@@ -201,8 +248,12 @@ place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
     $spine_bottom $spine_top {u_distributor.* u_collector.*}
 
 # Collector outputs
+# Their selection logic stays with the collector's buffers in the centre box
+# (the centre box takes the logic that reads its registers): taken with the
+# candidates, it would pull the 40 buffer entries' 2,240 outputs across the
+# box's edge, where the candidates' own outputs are 114 wires.
 place_unit collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $dbu}] \
-    $spine_bottom $spine_top {u_collector.u_candidate* u_collector.candidate* u_collector.credit* u_collector.returned* u_collector.number*}
+    $spine_bottom $spine_top {u_collector.u_candidate* u_collector.candidate* u_collector.credit* u_collector.returned* u_collector.number*} {} 0
 
 # Result ports
 # The output registers, queues and wait registers stand at the east end, beside
