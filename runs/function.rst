@@ -1,6 +1,18 @@
 Function sign-off
 =================
 
+Retimed distributor and result port (RTL a8e6c44)
+-------------------------------------------------
+
+``signoff run signoff/dsu_top.toml --only lock,design,bench,coverage,mutants
+-j 3 --out build/signoff/dsu_top.function_day8b``, eighth day, on a machine
+shared with place and route. Each distributor entry decodes its partition as
+it is written, and the result port's wait register loads while it is empty;
+neither changes what a port shows on any cycle. Bench 17 of 17 items, lines
+99.62% and branches 99.55%, mutants 27 of 30 and 20 of 20, with the same three
+survivors as the result-stage RTL below. ``make xcheck`` passes. The
+partition's RTL did not change.
+
 Result-stage RTL
 ----------------
 

@@ -358,3 +358,26 @@ The run wrote its figures to ``runs/signoff.csv``. Its verdict lines are in
 What was not tried: a lower placement density, which would spread the
 partition's cells into the empty south rows (43.9% of the free area at a
 target density of 0.60) and should shorten the three-hour detailed route.
+
+Eighth day
+----------
+
+``make signoff-partition`` (``SIGNOFF_CORES=6``, 16:57 to 18:15 UTC) ran the
+full sign-off again into ``build/signoff/dsu_partition``, the folder that the
+top's levels check reads, on the same routed repair: **SIGNOFF PASS
+dsu_partition: 29 passed** (frozen, antenna, rebuilt, levels and faults not
+applicable). The run was not recorded with ``--record``; ``runs/signoff.csv``
+keeps the seventh day's figures of the same database.
+
+A lower placement density was tried in a separate build folder: the flow
+with ``PLACE_DENSITY=0.50`` (6 threads, on a machine shared with two top
+runs) to detailed route. Global route used 39.9% of M2 and 44.2% of M3
+(34.7% and 40.0% at 0.60), 467,217 um of wire, 58% utilization. The router's
+first pass reached 60% of its work with 8,178 violations after 22 minutes,
+against 8,882 after 14 minutes on 8 threads at 0.60. That is no material
+gain, so the run was stopped there. The density is not the cause of the
+three-hour route. The first routed partition (5.4 um M5 pairs) routed in 44
+minutes. The partition's grid has run M5 pairs every 2.7 um since the third
+day's grid trial. Those pairs put a via stack from M2 to M5 at every row on
+each strap, which blocks M3 and M4 tracks. This is a suspected cause, not
+tried.

@@ -280,6 +280,36 @@ router's count, and area is the core in um2.
      - not run
      - 256,125
      - ``top_clock_tree.rst``
+   * - eighth day, final partition views, unit logic in the boxes
+     - top
+     - tree, after repair; global route stopped
+     - -224.6
+     - -132,142.8 (repair's figure)
+     - -43.5 (repair's figure)
+     - 907,547 (placed report's route)
+     - not run
+     - not recorded
+     - ``top_clock_tree.rst``, ``top_place.rst``
+   * - eighth day, trial with RTL a8e6c44
+     - top
+     - tree, after repair
+     - -165.9
+     - -118,922.3 (repair's figure)
+     - -61.8 (repair's figure)
+     - not run
+     - not run
+     - not recorded
+     - ``top_clock_tree.rst``
+   * - eighth day, partition sign-off again
+     - partition
+     - sign-off of the seventh day's database
+     - +4.2
+     - 0
+     - +6.8
+     - not run
+     - pass
+     - 21,549
+     - ``partition_input_path.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

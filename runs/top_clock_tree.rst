@@ -341,3 +341,68 @@ the arrive registers through the tile compares). The tree stage's final
 report read -859 ps of setup with clock latencies up to 859 ps at the
 register groups; it was not read further. Global route and detailed route
 were not run on this RTL. Placed picture: ``dsu_top_placed_day7_trial.png``.
+
+Eighth day: final partition views, unit logic and two RTL retimings
+-------------------------------------------------------------------
+
+Both runs below take the routed partition's views (``make partition-abstract``
+of the seventh day), 8 threads, and the tree stage of the flow. The first is
+the main build's ``make top-final`` (16:42 UTC) on RTL 76dc057 with the unit
+boxes taking the logic that feeds only their cells (65d25d2). It was stopped
+in global route (``runs/top_place.rst``, eighth day). The second is a trial
+(``make top-cts`` with ``TOP_EARLY=1`` in a separate build folder) on the
+same flow with two RTL changes (a8e6c44), each chosen from a path of the
+seventh day's tree-stage database read with the clock wires at M5's
+resistance:
+
+- The distributor's send choice started from the partition field inside the
+  wide entry bank: the field's flops sat among the 1,768 entry flops, and the
+  path passed a 3-bit compare, the blocking and eligibility terms, and the
+  select fanout to 970 stream flops. Each entry now decodes its partition
+  into eight flops as it is written (``u_target``); the blocking test is an
+  AND of two of them. The entry's block does not change while it is held, so
+  every cycle's choice is the same.
+- The result port's wait register loaded on ``park``, so its clock gate's
+  enable waited for the head's order decision (a 3-to-1 head select and
+  20-bit tile compares). It now loads on every edge while it is empty and
+  parks by setting its valid. Its entry is read only while it is valid, so
+  the port's behaviour is the same.
+
+The top's bench passes 17 of 17 on the changed RTL, mutants 27 of 30 and 20
+of 20 (the same survivors), coverage 99.62% and 99.55%
+(``build/signoff/dsu_top.function_day8b``), and the X check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - seventh day's trial (tree-stage views)
+     - eighth day, main build
+     - eighth day, trial with a8e6c44
+   * - placed setup (ideal clock)
+     - -170.0 ps, TNS -164.3 ns
+     - -147.3 ps, TNS -69.9 ns
+     - -137.5 ps, TNS -41.8 ns
+   * - register groups after the trim
+     - 875.0 to 914.1 ps, partitions 894.0 ps
+     - 859.8 to 885.9 ps, partitions 870.2 ps
+     - 871.2 to 896.3 ps, partitions 887.7 ps
+   * - tree stage, before repair
+     - -345.0 ps, 4,318 endpoints
+     - -267.4 ps, 3,975 endpoints
+     - -230.8 ps, 3,064 endpoints
+   * - tree stage, after its repair
+     - -253.3 ps, 4,202 endpoints
+     - -224.6 ps, 3,588 endpoints
+     - -165.9 ps, 2,929 endpoints
+   * - hold repair at the tree stage
+     - 1,231 buffers, -20.6 ps left
+     - 1,259 buffers, -43.5 ps left (``u_port0.taken``)
+     - 29 buffers, -61.8 ps left (``u_port0.taken``)
+
+After the repair the worst endpoints of the trial are the collector's
+candidate registers and the distributor's stream registers. The trial's hold
+repair stopped after 29 buffers on ``u_port0.taken``, whose input is the
+``res0_ready`` port; it was not read further. The unit boxes changed again
+after these runs (232717a, the logic that reads a unit's registers); a main
+``make top-cts`` on that flow was started at 20:29 UTC.

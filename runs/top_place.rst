@@ -169,3 +169,82 @@ output registers, the distributor's stream and entry gates): the trim pads
 each gate's root to the level, so a gate's clock pin sits up to about 350 ps
 ahead of its registers. Global route and detailed route were not run on this
 RTL.
+
+Eighth day: the spine's wires and the unit boxes
+------------------------------------------------
+
+The tree-stage trials of the sixth and seventh days read their congestion at
+placement only, with a report route of three iterations. On the eighth day
+the top ran ``make top-final`` on the final partition views (8 threads, 16:42
+UTC). Its global route stage met the same congestion: after six of its 30
+extra iterations, in 60 minutes, the router had not finished, and the run was
+stopped at 20:10 UTC without a routed database.
+
+The placed report's route (``build/flow/dsu_top/placed_congestion.rpt``) gave
+907,547 of overflow, 80% of M2 used, and 4.6 m of wire, against 135, 39% and
+2.6 m on the fifth day's placement of the RTL before the spine stages. Nets
+counted across vertical lines through the spine, by the cells that drive them
+(a scratch script on the placed database, tracing back through buffers and
+inverters), showed where the wires came from. The spine offers about 3,800
+horizontal tracks (M2, M4 and M6 over its 86 um, after the router's
+derating), and M2 also carries the cells' own wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line across the spine
+     - nets
+     - largest sources
+   * - x = 250 um, east of the west stage
+     - 4,823
+     - distributor streams 1,308; the west stage's own stream outputs 1,250,
+       through their inverters, which global placement had left up to 110 um
+       east of the stage; the stage's fill beat 320
+   * - x = 500 um, the centre box's east part
+     - 5,939
+     - distributor streams 1,266; the collector's 40 buffer entries, 56 bits
+       each (2,240), read by the candidates' selection logic, which the
+       collector_east box had taken with the candidates
+
+Both are placement causes, not bus counts. ``flow/scripts/top_regions.tcl``
+now gives each unit the cells whose inputs all come from its registers (eight
+levels on), as well as those that feed only it, and the collector_east box
+takes the candidate registers alone, so their selection logic stays with the
+buffers. Measured on the eighth day's global placement (the boxes applied
+again, detailed placement, a route of three iterations; scratch runs outside
+the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - boxes as placed
+     - unit outputs' inverters and buffers
+     - all logic that reads a unit
+   * - overflow, total
+     - 903,287
+     - 543,828
+     - 308,042
+   * - M2 used
+     - 80.4%
+     - 66.8%
+     - 57.0%
+   * - wire
+     - 4.50 m
+     - 4.03 m
+     - 3.75 m
+   * - nets across x = 250 / 500 um
+     - 4,823 / 5,939
+     - 2,699 / 6,127
+     - 2,418 / 3,707
+   * - centre box cells
+     - 19,118
+     - 23,193
+     - 29,350
+
+With all reading logic in the centre box (140 x 86 um), 29,350 cells crowd
+its middle to 63 to 65% of the area in 20 um columns, and 4,864 to 5,588 nets
+cross it at x = 443 to 480 um. The boxes keep global placement's order of the
+cells in x and y and spread them evenly; they do not shorten the nets inside
+the box. The remaining overflow is mostly M2 and M4 in the centre box. Global
+route of the top needs it near zero; it was not reached on the eighth day.

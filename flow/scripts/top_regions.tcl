@@ -97,6 +97,16 @@ proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1}} {
         [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] $moved]
 }
 
+# Adds cells to the caller's member array and glue list; returns how many.
+proc absorb {cells member_name glue_name} {
+    upvar 1 $member_name member $glue_name glue
+    foreach inst $cells {
+        set member([$inst getName]) 1
+        lappend glue $inst
+    }
+    return [llength $cells]
+}
+
 proc unit_glue {members ports} {
     set block [ord::get_db_block]
     foreach inst $members {
@@ -172,12 +182,8 @@ proc unit_glue {members ports} {
                 lappend new $inst
             }
         }
-        if {![llength $new]} {
+        if {![absorb $new member glue]} {
             break
-        }
-        foreach inst $new {
-            set member([$inst getName]) 1
-            lappend glue $inst
         }
     }
     # Unnamed and repair cells whose inputs all come from the unit, eight
@@ -216,16 +222,13 @@ proc unit_glue {members ports} {
                 lappend new $inst
             }
         }
-        if {![llength $new]} {
+        set added [absorb $new member glue]
+        if {!$added} {
             break
         }
-        foreach inst $new {
-            set member([$inst getName]) 1
-            lappend glue $inst
-            incr forward_count
-        }
+        incr forward_count $added
     }
-    puts "top_regions: [llength $glue] cells on the unit's pins, feeding only the unit or driven by it alone join it ($forward_count driven)"
+    puts "top_regions: [llength $glue] cells on the unit's pins, feeding only the unit or reading only it join it ($forward_count reading it)"
     return $glue
 }
 

@@ -59,6 +59,22 @@ to the tree stage the top then read -170.0 ps placed, and -345.0 ps before
 the tree stage's repair against -392.4 ps on the sixth day, -253.3 ps after it
 (`runs/top_clock_tree.rst`).
 
+On the eighth day the partition's sign-off ran again into the folder that the
+top's levels check reads and passed (29 checks; `runs/partition_input_path.rst`).
+The top's full run on the routed partition's views reached the tree stage
+at -224.6 ps after repair, and stopped in global route: the placed database
+had 907,547 of overflow. The unit boxes had left the stages' output
+inverters and the collector's candidate selection where global placement had
+spread them, so thousands of bus wires crossed the spine twice. Each box now
+also takes the logic that reads only its unit's registers, which brought the
+overflow of a three-iteration route on that placement to 308,042; the rest
+is in the crowded centre box (`runs/top_place.rst`). Two retimings of the
+RTL, the same behaviour on every cycle, took a tree-stage trial to -165.9 ps
+after repair: each distributor entry decodes its partition as it is written,
+and the result port's wait register loads while empty
+(`runs/top_clock_tree.rst`). The top has still not been routed on the present
+RTL.
+
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
 partition.
@@ -76,7 +92,7 @@ table. Layout figures without a day come from the routed databases of RTL
 | sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist, SIGNOFF PASS (`runs/partition_input_path.rst`); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func | `runs/signoff.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -165.9 ps after repair (eighth day, trial on a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF | `runs/signoff.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
 | partition utilization | 54% | pin registers: 56% after the tree, 57% after repair at global route with a 10 ps hold margin (12,330 um2, sixth day), 60% with 20 ps (12,982 um2, fifth day); fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
@@ -88,7 +104,7 @@ table. Layout figures without a day come from the routed databases of RTL
 | static IR, top share | at most 2.0% at peak | 1.74% on VDD and 1.65% on VSS on the workload, 1.74% and 1.65% in shift (sum with the partition's 0.423%: 2.16% against 2.4%) (third day's grid; 5.88% on the second day's) | `runs/signoff.rst`, `runs/top_grid.rst` |
 | BIST through the TAP on the netlist | all 32 macros pass, stuck bit named | pass on the routed netlists | `runs/own_checks.rst` |
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.5% | `runs/function.rst` |
-| mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 28 and 20 (survivors listed in `runs/function.rst`) | `runs/function.rst` |
+| mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 27 and 20 (eighth day, RTL a8e6c44; survivors listed in `runs/function.rst`) | `runs/function.rst` |
 | cells, partition | 26,000 planned, 52,000 ceiling | 38,057 synthesized, 46,856 routed | `runs/signoff.rst` |
 | cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed | `runs/top_route.rst` |
 
