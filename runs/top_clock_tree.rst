@@ -404,5 +404,7 @@ After the repair the worst endpoints of the trial are the collector's
 candidate registers and the distributor's stream registers. The trial's hold
 repair stopped after 29 buffers on ``u_port0.taken``, whose input is the
 ``res0_ready`` port; it was not read further. The unit boxes changed again
-after these runs (232717a, the logic that reads a unit's registers); a main
-``make top-cts`` on that flow was started at 20:29 UTC.
+after these runs (232717a, the logic that reads a unit's registers). The main
+build's ``make top-cts`` on that flow placed at -301.0 ps with TNS -7.8 ns,
+all but a few endpoints in the result ports (``runs/top_place.rst``); its
+tree stage had not finished when these records were written.

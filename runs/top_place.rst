@@ -248,3 +248,35 @@ cross it at x = 443 to 480 um. The boxes keep global placement's order of the
 cells in x and y and spread them evenly; they do not shorten the nets inside
 the box. The remaining overflow is mostly M2 and M4 in the centre box. Global
 route of the top needs it near zero; it was not reached on the eighth day.
+
+The main build then ran ``make top-cts`` on that flow (1b0e7c6 with RTL
+a8e6c44, 8 threads, 20:29 UTC). Its placed report (picture
+``dsu_top_placed_day8.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth day, first run (65d25d2, RTL 76dc057)
+     - eighth day, second run (1b0e7c6, RTL a8e6c44)
+   * - placed setup at SS (ideal clock)
+     - -147.3 ps, TNS -69.9 ns
+     - -301.0 ps, TNS -7.8 ns, about 50 endpoints
+   * - cells after placement
+     - not recorded
+     - 61,017 (10,878 um2), utilization 70.4% of the core
+   * - placed report's route: overflow, M2 used, wire
+     - 907,547, 80.3%, 4.60 m
+     - 72,853, 52.5%, 3.42 m
+
+Setup outside the result ports is within -107 ps at placement: the
+distributor's stream registers read -9.9 ps and its entries -5.9 ps, against
+-140.3 ps in the first run. The worst endpoints are the two result ports'
+next-state registers (-211 to -301 ps). Their logic that reads both a port's
+registers and the collector's had joined the centre box, since that box took
+every cell that reads only ``u_collector`` registers before the ports' box
+took the ports. The path from ``u_port1.queue_valid[0]`` crosses to the
+centre and back (367 ps on one OA22 input, three wire buffers of 208 ps). The
+centre box should be placed last, after the ports, the stages and the
+candidates, and should not take their cells. That change was not placed by
+this session's end.

@@ -67,8 +67,11 @@ had 907,547 of overflow. The unit boxes had left the stages' output
 inverters and the collector's candidate selection where global placement had
 spread them, so thousands of bus wires crossed the spine twice. Each box now
 also takes the logic that reads only its unit's registers, which brought the
-overflow of a three-iteration route on that placement to 308,042; the rest
-is in the crowded centre box (`runs/top_place.rst`). Two retimings of the
+overflow of a three-iteration route on that placement to 308,042. A fresh
+placement with these boxes and the retimed RTL read 72,853 of overflow and
+setup -301.0 ps with TNS -7.8 ns: all but a few endpoints pass or sit within
+-107 ps, and the worst are the result ports, whose shared logic the centre
+box took (`runs/top_place.rst`). Two retimings of the
 RTL, the same behaviour on every cycle, took a tree-stage trial to -165.9 ps
 after repair: each distributor entry decodes its partition as it is written,
 and the result port's wait register loads while empty
