@@ -406,5 +406,8 @@ repair stopped after 29 buffers on ``u_port0.taken``, whose input is the
 ``res0_ready`` port; it was not read further. The unit boxes changed again
 after these runs (232717a, the logic that reads a unit's registers). The main
 build's ``make top-cts`` on that flow placed at -301.0 ps with TNS -7.8 ns,
-all but a few endpoints in the result ports (``runs/top_place.rst``); its
-tree stage had not finished when these records were written.
+all but a few endpoints in the result ports (``runs/top_place.rst``). Its
+tree stage trimmed the register groups to 854.8 to 895.8 ps (partitions
+870.2 ps) and read -309.8 ps before its repair, with 711 failing endpoints
+(3,975 and 3,064 in the two runs above), the worst in the result ports. The
+repair had not finished when these records were written.
