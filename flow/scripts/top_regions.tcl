@@ -42,15 +42,28 @@ proc data_pin_range {name} {
     return [list $low $high]
 }
 
-# The unit's cells: those whose names match, the cells that read the given
-# input ports, and the unnamed cells that drive only the unit (synthesis names
-# the logic between a unit's registers after no module).
-proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1}} {
+# The unit's cells: those whose names match (less those that match an except
+# pattern), the cells that read the given input ports, and the unnamed cells
+# that drive only the unit or read only it (synthesis names the logic between
+# a unit's registers after no module). Registers that match a sources pattern,
+# and the buffers and inverters that they drive, count as the unit's own where
+# the unit's logic reads them.
+proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1} {except {}} {sources {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set members {}
     foreach inst [$block getInsts] {
         if {[$inst isFixed]} {
+            continue
+        }
+        set excepted 0
+        foreach pattern $except {
+            if {[string match $pattern [$inst getName]]} {
+                set excepted 1
+                break
+            }
+        }
+        if {$excepted} {
             continue
         }
         foreach pattern $patterns {
@@ -61,7 +74,7 @@ proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1}} {
         }
     }
     if {$glue} {
-        set members [concat $members [unit_glue $members $ports]]
+        set members [concat $members [unit_glue $members $ports $sources]]
     }
     set count [llength $members]
     if {!$count} {
@@ -107,7 +120,7 @@ proc absorb {cells member_name glue_name} {
     return [llength $cells]
 }
 
-proc unit_glue {members ports} {
+proc unit_glue {members ports {sources {}}} {
     set block [ord::get_db_block]
     foreach inst $members {
         set member([$inst getName]) 1
@@ -194,6 +207,40 @@ proc unit_glue {members ports} {
     # nets across the spine east of the west stage), and the collector's 40
     # buffer entries sent their 2,240 outputs across the centre box's edge to
     # the candidates' selection (eighth day's placement).
+    # The source units' registers, and the buffers and inverters that they
+    # drive, count as the unit's own inputs here.
+    array set source_cell {}
+    foreach inst [$block getInsts] {
+        foreach pattern $sources {
+            if {[string match $pattern [$inst getName]]} {
+                set source_cell([$inst getName]) 1
+                break
+            }
+        }
+    }
+    if {[llength $sources]} {
+        for {set level 0} {$level < 4} {incr level} {
+            set added 0
+            foreach inst [$block getInsts] {
+                set inst_name [$inst getName]
+                if {[info exists source_cell($inst_name)] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        set driver [[$iterm getNet] getFirstOutput]
+                        if {$driver ne "NULL" && [info exists source_cell([[$driver getInst] getName])]} {
+                            set source_cell($inst_name) 1
+                            incr added
+                        }
+                    }
+                }
+            }
+            if {!$added} {
+                break
+            }
+        }
+    }
     set forward_count 0
     for {set level 0} {$level < 8} {incr level} {
         set new {}
@@ -212,8 +259,12 @@ proc unit_glue {members ports} {
                 if {$driver eq "NULL"} {
                     continue
                 }
-                incr inputs
-                if {![info exists member([[$driver getInst] getName])]} {
+                set driver_name [[$driver getInst] getName]
+                if {[info exists member($driver_name)]} {
+                    incr inputs
+                    continue
+                }
+                if {![info exists source_cell($driver_name)]} {
                     set inside 0
                     break
                 }
@@ -246,9 +297,14 @@ place_unit stage_east [expr {$east_inner - 10 * $dbu}] [lindex $east_pins 0] \
 # The distributor's spine registers and the collector's buffers belong at the
 # spine centre. Left to the placer, the distributor spread from 117 to 650 um,
 # each 32-flop clock gate served registers up to 500 um apart, and the gates'
-# enables missed setup by up to 585 ps after the tree.
+# enables missed setup by up to 585 ps after the tree. The result ports and
+# stages are not the centre's: counted in, they took the ports' next-state
+# logic to the centre with the logic that reads them, and the ports' paths ran
+# from the east end to the centre and back (eighth day's placement, -301.0 ps
+# after repair; -657 ps before it).
 place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
-    $spine_bottom $spine_top {u_distributor.* u_collector.*}
+    $spine_bottom $spine_top {u_distributor.* u_collector.*} {} 1 \
+    {u_collector.u_port* u_collector.u_stage*}
 
 # Collector outputs
 # Their selection logic stays with the collector's buffers in the centre box
@@ -261,14 +317,19 @@ place_unit collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $d
 # Result ports
 # The output registers, queues and wait registers stand at the east end, beside
 # the resN pins, since each resN_ready goes straight into them (specification,
-# Floorplan). The centre box above takes every u_collector cell first. The
-# cells on the res pins and the unnamed cells that feed only the ports go with
-# them: in a tree-stage trial with the named cells alone, the ready pin's gate
-# stayed in the centre and its path to the clock gate read -392.4 ps. The
-# ports' copy of the reset pipeline's last stage goes with them.
+# Floorplan). The cells on the res pins and the unnamed cells that feed only
+# the ports go with them: in a tree-stage trial with the named cells alone,
+# the ready pin's gate stayed in the centre and its path to the clock gate read
+# -392.4 ps. The ports' copy of the reset pipeline's last stage goes with them.
+# The logic that reads the ports and the result stages (the count of older
+# results of the arriving tile on the other port) goes with the ports too, so
+# that only the stage's registered bus crosses to the east end: left between
+# the two boxes, it put the ports' own next-state loop across 150 um and back
+# (-304 ps before repair, placement trial of the ninth day).
 set core_east [[$block getCoreArea] xMax]
 place_unit result_ports [expr {$core_east - 40 * $dbu}] $core_east \
-    $spine_bottom $spine_top {u_collector.u_port* u_reset.gen_unit_stage*5*.u_stage*} {res*}
+    $spine_bottom $spine_top {u_collector.u_port* u_reset.gen_unit_stage*5*.u_stage*} {res*} 1 {} \
+    {u_collector.u_stage*}
 
 # Result stages, halfway between the candidates and the ports
 set stage_x [expr {($centre + 130 * $dbu + $core_east - 40 * $dbu) / 2}]
