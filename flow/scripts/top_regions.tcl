@@ -301,8 +301,11 @@ place_unit stage_east [expr {$east_inner - 10 * $dbu}] [lindex $east_pins 0] \
 # stages are not the centre's: counted in, they took the ports' next-state
 # logic to the centre with the logic that reads them, and the ports' paths ran
 # from the east end to the centre and back (eighth day's placement, -301.0 ps
-# after repair; -657 ps before it).
-place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
+# after repair; -657 ps before it). The box spans 260 um: at 140 um its
+# 25,900 cells and the buses through it overflowed M2 and M4 (40,754 in a
+# three-iteration global route of a trial placement), at 200 um 15,333, at 260
+# um 6,001, for 5.9 ns more TNS before repair (placement trial of the ninth day).
+place_unit centre [expr {$centre - 130 * $dbu}] [expr {$centre + 130 * $dbu}] \
     $spine_bottom $spine_top {u_distributor.* u_collector.*} {} 1 \
     {u_collector.u_port* u_collector.u_stage*}
 
@@ -311,7 +314,7 @@ place_unit centre [expr {$centre - 70 * $dbu}] [expr {$centre + 70 * $dbu}] \
 # (the centre box takes the logic that reads its registers): taken with the
 # candidates, it would pull the 40 buffer entries' 2,240 outputs across the
 # box's edge, where the candidates' own outputs are 114 wires.
-place_unit collector_east [expr {$centre + 70 * $dbu}] [expr {$centre + 130 * $dbu}] \
+place_unit collector_east [expr {$centre + 130 * $dbu}] [expr {$centre + 180 * $dbu}] \
     $spine_bottom $spine_top {u_collector.u_candidate* u_collector.candidate* u_collector.credit* u_collector.returned* u_collector.number*} {} 0
 
 # Result ports
@@ -332,6 +335,6 @@ place_unit result_ports [expr {$core_east - 40 * $dbu}] $core_east \
     {u_collector.u_stage*}
 
 # Result stages, halfway between the candidates and the ports
-set stage_x [expr {($centre + 130 * $dbu + $core_east - 40 * $dbu) / 2}]
+set stage_x [expr {($centre + 180 * $dbu + $core_east - 40 * $dbu) / 2}]
 place_unit result_stages [expr {$stage_x - 20 * $dbu}] [expr {$stage_x + 20 * $dbu}] \
     $spine_bottom $spine_top {u_collector.u_stage*}
