@@ -411,3 +411,44 @@ tree stage trimmed the register groups to 854.8 to 895.8 ps (partitions
 870.2 ps) and read -309.8 ps before its repair, with 711 failing endpoints
 (3,975 and 3,064 in the two runs above), the worst in the result ports. The
 repair had not finished when these records were written.
+
+Ninth day: the tree stage's repair on the eighth day's boxes
+------------------------------------------------------------
+
+The main build's ``make top-final`` (8 threads, started 22:50 UTC,
+1b0e7c6 flow and a8e6c44 RTL, final partition views) ran the
+tree stage again from the placed database, since the session stop had ended
+the first attempt. Figures from ``4_1_cts.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - register groups after the trim
+     - 854.8 to 895.8 ps, partitions 870.2 ps, hclk registers 854.8 ps
+   * - setup before the stage's repair
+     - -309.8 ps, 711 endpoints
+   * - setup after it
+     - -305.6 ps, 571 endpoints (``u_port1.write_pointer[0]``), endpoint TNS
+       -21.3 ns
+   * - hold repair
+     - 1,515 buffers, -62.1 ps left on ``u_port1.taken`` (RSZ-0064)
+   * - stage time
+     - 1,657 s
+
+The hold miss that stays is an input: ``res1_ready`` into
+``u_collector.u_port1.taken``. Read at FF on the tree-stage database with
+propagated clocks (``report_checks -path_delay min -corner fast``), the input
+delay refers to the clock at a reference register,
+``u_collector.gen_arrive[3].u_arrive`` (682.6 ps at FF), while
+``u_port1.taken`` is clocked from the east slice's tap at 793.7 ps, through
+two HB4xp67 pads that the trim put in at SS. The path inside takes 37.8 ps,
+so hold misses by 86.1 ps with estimated wires. The trim balances the groups
+at SS only; the pads' share of the latency is larger at FF than the buffers'
+that they stand in for, so the port registers drift from the reference there.
+Finding 1's targets (port registers within 45.5 ps of the mean at SS and FF)
+need the trim to measure both corners. Not changed this session.
+
+The global route of this run did not converge and was stopped
+(``runs/top_place.rst``, ninth day).

@@ -280,3 +280,135 @@ centre and back (367 ps on one OA22 input, three wire buffers of 208 ps). The
 centre box should be placed last, after the ports, the stages and the
 candidates, and should not take their cells. That change was not placed by
 this session's end.
+
+Ninth day: global route stopped, result-port logic and the centre box
+----------------------------------------------------------------------
+
+The main build's ``make top-final`` went on from the tree stage
+(``runs/top_clock_tree.rst``, ninth day) into global route at 23:15 UTC. Its
+extra iterations took about 5.5 minutes each, and the congestion reports
+that the flow writes every fifth iteration did not fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, 1b0e7c6
+     - congested gcells
+     - overflow, total
+   * - extra iteration 5
+     - 16,989
+     - 31,801
+   * - extra iteration 10
+     - 12,412
+     - 40,561
+
+Most of it lay at x = 350 to 550 um, the centre box and its west edge. The
+run was stopped at 00:27 UTC, in its tenth of 30 iterations.
+
+Two causes were read on the placement, with one method: the global placement
+of a run, its unit boxes applied (or applied again with a changed
+``top_regions.tcl`` on a trial's boxed placement, which keeps each box's
+order), then ``repair_design`` and detailed placement, and timing with
+placement parasitics (``report_checks -format end``), before any setup
+repair. Endpoints are grouped by unit. The trials' global placement ran on 6
+threads, so it differs a little from the flow's on 8. "Overflow" is a global
+route of three extra iterations on that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boxes
+     - TNS before repair
+     - result ports, worst
+     - distributor, worst
+     - collector candidates, worst
+     - overflow
+   * - 1b0e7c6 (main build's global placement)
+     - -48.9 ns
+     - -657.2 ps
+     - -319.6 ps
+     - -105.1 ps
+     - not run
+   * - centre box placed last, no cell taken twice (eighth day's idea)
+     - -49.3 ns
+     - -193.4 ps
+     - -308.2 ps
+     - -310.2 ps (and ``last1`` -355.0 ps)
+     - not run
+   * - centre box leaves the ports and result stages out
+     - -31.4 ns
+     - -303.8 ps
+     - -332.0 ps
+     - -119.9 ps
+     - not run
+   * - and the ports take the logic that reads them and the result stages
+       (861a94b)
+     - -26.3 ns
+     - -49.3 ps
+     - -334.4 ps
+     - -119.8 ps
+     - 40,754
+   * - and the centre box 200 um wide
+     - -27.4 ns
+     - -49.3 ps
+     - -279.3 ps
+     - -129.4 ps
+     - 15,333
+   * - and 260 um wide (76e1b3a)
+     - -32.2 ns
+     - -49.3 ps
+     - -274.6 ps (slot gates), -214.9 ps (stream)
+     - -174.9 ps
+     - 6,001
+
+Every row keeps the two ``mbist_cmd_addr`` misses of partitions 7 and 3
+(-1,146 to -1,170 ps before repair), which the placement's repair takes to
+about -30 ps.
+
+- **Result ports.** In 1b0e7c6 the centre box counted the ports' registers as
+  its own, since its pattern ``u_collector.*`` named them, and took the logic
+  that reads only collector and port registers. The path from
+  ``u_port0.read_pointer[1]`` ran from x = 860 um through 14 wire buffers to
+  an AO32 at 501 um and back through 11 more. With the ports and stages left
+  out of the centre box, that logic stayed where global placement put it,
+  at 704 to 728 um, between the result stage and the ports: it compares the
+  arriving result's tile (result stage registers) with the other port's
+  slots (port registers). The ports' box now counts the result stages'
+  registers, and the buffers and inverters behind them, as its own inputs,
+  so that logic joins the ports; the stages' registered bus is then the
+  only wire that crosses to the east end.
+- **Centre box.** At 140 um the box held 25,900 cells, 43 to 58% of its area
+  in 20 um columns, and global route overflowed M2 (20,763) and M4 (13,746)
+  there. At 260 um the same route left 2,728 on M2 and 2,316 on M4, and 6,001
+  in all. The collector's candidate registers, 50 um further east, lose
+  about 55 ps before repair, which the placement's repair is expected to
+  recover (it took them from -105 ps to met in the second run of the eighth
+  day).
+
+Both changes are committed, and a new ``make top-final`` started from global
+placement on them (00:20 UTC, 8 threads).
+
+Its placed report (main build, 76e1b3a, RTL a8e6c44; picture
+``dsu_top_placed_day9.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth day, second run (1b0e7c6)
+     - ninth day (76e1b3a)
+   * - placed setup at SS (ideal clock)
+     - -301.0 ps, TNS -7.8 ns, about 50 endpoints
+     - -6.5 ps, TNS -55.6 ps (the placement repair's own report: met)
+   * - placed hold at FF (ideal clock, before any hold repair)
+     - not recorded
+     - -40.7 ps, TNS -9.8 ns
+   * - cells after placement
+     - 61,017 (10,878 um2)
+     - 56,184 (9,821 um2), 13,134 sequential, SLVT 4.8%
+   * - placed report's route: overflow, M2 and M4 used
+     - 72,853, 52.5% and not recorded
+     - 5,036, 44.1% and 45.2%
+   * - stage times (global placement, placement)
+     - 1,783 s and 3,258 s
+     - 1,845 s and 1,377 s
