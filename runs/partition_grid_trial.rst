@@ -50,3 +50,38 @@ cost 13 ps of setup at SS, which the routed-database repair of the ECO trial
 recovered on the second day's partition (+16.5 ps there). Neither change is in
 the flow yet: the top of this day was built on the second day's partition, so
 that its sign-off and the partition's stay on one GDS.
+
+Ninth day: a wider M5 pitch and detailed-route time
+---------------------------------------------------
+
+Detailed routing of the partition takes about three hours on 8 threads (route
+stage 12,228 s in the main build; the first pass alone 37 minutes with 20,321
+violations, the second 56 minutes), though global route left every layer
+under 41% with no overflow. The M5 pairs every 2.7 um, each with a via stack
+to the M2 rails, were the suspect. Trial: the flow from synthesis with M5
+pairs every 4.05 um (``partition_pdn.tcl``, one line), in a separate
+checkout and build folder on 6 threads, to the first pass of detailed route
+(00:00 to 01:33 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - main build, 2.7 um, 8 threads
+     - trial, 4.05 um, 6 threads
+   * - global route resources M3 / M4 / M5
+     - 565,431 / 446,007 / 463,990
+     - 583,342 / 453,696 / 483,593
+   * - first pass at 60% / 70% / 80%
+     - 14:02 / 21:10 / 22:27, 8,882 / 8,882 / 12,004 violations
+     - 17:40 / 29:35 / 31:14, 8,121 / 8,121 / 10,968 violations
+   * - static drop at SS on the tree-stage database (``analyze_power_grid``,
+       every M6 strap a source), VDD / VSS
+     - 0.17% / 0.17%
+     - 0.21% / 0.22%
+
+On 6 threads against 8, the trial's first pass ran at the same pace, with
+about 9% fewer violations, and its drop rose by a quarter, which would put the
+sign-off drop (0.345% with the 2.7 um pitch) over 0.4%. The M5 pitch is not
+what makes the partition's detailed routing slow, and the grid stays as it
+is. The trial was stopped in its first pass; nothing of it is in the flow.
