@@ -28,7 +28,7 @@ partition_build := $(FLOW_BUILD)/dsu_partition
 top_build := $(FLOW_BUILD)/dsu_top
 
 # ORFS IN A BUILD FOLDER
-# $(call orfs,LEVEL,CONFIG,RTL[,DONT_USE])
+# $(call orfs,LEVEL,CONFIG,RTL[,DONT_USE[,THREADS]])
 # Each call names several steps, and each step reads the database of the one
 # before, so the call runs them one at a time even under make -j.
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -39,7 +39,7 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(abspath $(FLOW_BUILD)/$(1))/logs \
 	REPORTS_DIR=$(abspath $(FLOW_BUILD)/$(1))/reports \
 	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/$(1))/objects \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(5),$(NUM_CORES)) \
 	PARTITION_RESULTS=$(abspath $(partition_build))/results \
 	DONT_USE_CELLS='$(or $(4),$(DONT_USE_CELLS))' \
 	VERILOG_FILES='$(abspath $(3))'
@@ -65,7 +65,11 @@ partition_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.t
 # path record); the routed-database repair takes the few hold misses that
 # routing leaves.
 partition_route_settings := SETUP_SLACK_MARGIN=20 SLEW_MARGIN=15 HOLD_SLACK_MARGIN=10
-partition_route_key := $(call key,,$(partition_cts_key)$(partition_route_settings))
+partition_grt_key := $(call key,,$(partition_cts_key)$(partition_route_settings))
+# The partition's detailed route runs on the flow's thread count, under the
+# key of its global route.
+partition_route_cores := $(NUM_CORES)
+partition_route_key := $(partition_grt_key)
 # The routed-database repair recovers what detailed routing took from setup
 # (the hold margin cost 13 ps at SS in the trial) and what it added to slew.
 partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(partition_route_key))
@@ -88,16 +92,22 @@ top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flo
 # the worst tenth of the failing endpoints only, without the last-gasp pass, to
 # keep the stage's time bounded.
 top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1
-top_route_key := $(call key,,$(top_cts_key)$(top_route_settings))
+top_grt_key := $(call key,,$(top_cts_key)$(top_route_settings))
+# The top's detailed routing runs on 14 threads: on 8 it took 107 minutes on
+# the third day, and nothing else runs beside it in the top's part of the flow.
+# Its thread count is part of its key, so that it repeats.
+top_route_cores := 14
+top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
 top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_route_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
 # of this stage and every later one, and starts the stage's clock.
-after_synth := floorplan global_place place cts route eco final abstract
-after_floorplan := global_place place cts route eco final abstract
-after_global_place := place cts route eco final abstract
-after_place := cts route eco final abstract
-after_cts := route eco final abstract
+after_synth := floorplan global_place place cts grt route eco final abstract
+after_floorplan := global_place place cts grt route eco final abstract
+after_global_place := place cts grt route eco final abstract
+after_place := cts grt route eco final abstract
+after_cts := grt route eco final abstract
+after_grt := route eco final abstract
 after_route := eco final abstract
 after_eco := final abstract
 after_final := abstract
@@ -139,18 +149,23 @@ partition-report:
 top-report:
 	$(call orfs,dsu_top,$(TOP_CONFIG),$(TOP_RTL),$(LATE_DONT_USE_CELLS)) run REPORT_STAGE=final RUN_SCRIPT=$(abspath flow/scripts/report_stage.tcl) RUN_LOG_NAME_STEM=6_own_report
 
-# $(call late_stages,LEVEL,CONFIG,RTL) makes the clock tree, route and final
-# stages of a level, each restarting from the database of the stage before.
+# $(call late_stages,LEVEL,CONFIG,RTL) makes the clock tree, global route, detailed
+# route and final stages of a level, each restarting from the database of the
+# stage before.
 define late_stages
 $$($(1)_build)/stamps/cts.$$($(1)_cts_key): | $$($(1)_build)/stamps/place.$$($(1)_place_key)
 	$$(call stage,$$($(1)_name),cts)
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) do-4_1_cts do-4_cts
 	$$(call finish,$$($(1)_name),cts)
 
-$$($(1)_build)/stamps/route.$$($(1)_route_key): | $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
-	$$(call stage,$$($(1)_name),route)
+$$($(1)_build)/stamps/grt.$$($(1)_grt_key): | $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
+	$$(call stage,$$($(1)_name),grt)
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) do-5_1_grt $$($(1)_route_settings)
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call finish,$$($(1)_name),grt)
+
+$$($(1)_build)/stamps/route.$$($(1)_route_key): | $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
+	$$(call stage,$$($(1)_name),route)
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call finish,$$($(1)_name),route)
 
 $$($(1)_build)/stamps/final.$$($(1)_final_key): | $$($(1)_build)/stamps/$$($(1)_before_final).$$($(1)_before_final_key)
@@ -160,8 +175,9 @@ $$($(1)_build)/stamps/final.$$($(1)_final_key): | $$($(1)_build)/stamps/$$($(1)_
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) run REPORT_STAGE=final RUN_SCRIPT=$$(abspath flow/scripts/report_stage.tcl) RUN_LOG_NAME_STEM=6_own_report
 	$$(call finish,$$($(1)_name),final)
 
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-cts: $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
+$(1)-grt: $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
 $(1)-route: $$($(1)_build)/stamps/route.$$($(1)_route_key)
 $(1)-final: $$($(1)_build)/stamps/final.$$($(1)_final_key)
 endef
