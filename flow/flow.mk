@@ -92,7 +92,8 @@ top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flo
 # the worst tenth of the failing endpoints only, without the last-gasp pass, to
 # keep the stage's time bounded.
 top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1
-top_grt_key := $(call key,,$(top_cts_key)$(top_route_settings))
+top_grt_hook := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/top_pre_global_route.tcl)
+top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl,$(top_cts_key)$(top_route_settings))
 # The top's detailed routing runs on 14 threads: on 8 it took 107 minutes on
 # the third day, and nothing else runs beside it in the top's part of the flow.
 # Its thread count is part of its key, so that it repeats.
@@ -160,7 +161,7 @@ $$($(1)_build)/stamps/cts.$$($(1)_cts_key): | $$($(1)_build)/stamps/place.$$($(1
 
 $$($(1)_build)/stamps/grt.$$($(1)_grt_key): | $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
 	$$(call stage,$$($(1)_name),grt)
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) do-5_1_grt $$($(1)_route_settings)
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) do-5_1_grt $$($(1)_route_settings) $$($(1)_grt_hook)
 	$$(call finish,$$($(1)_name),grt)
 
 $$($(1)_build)/stamps/route.$$($(1)_route_key): | $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
