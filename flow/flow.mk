@@ -91,7 +91,12 @@ top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flo
 # it repairs with the partition's slew margin, and its setup repair works on
 # the worst tenth of the failing endpoints only, without the last-gasp pass, to
 # keep the stage's time bounded.
-top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1
+# Global route stops after five extra iterations and leaves what remains to
+# detailed routing. With the capacity below, the ninth day's run was down to
+# 24 gcells after ten (overflow 828), and 808 of it sat in four gcells of no
+# capacity at the partitions' clock and scan pins on their corners, where
+# iterations change nothing.
+top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1 GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
 top_grt_hook := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/top_pre_global_route.tcl)
 top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl,$(top_cts_key)$(top_route_settings))
 # The top's detailed routing runs on 14 threads: on 8 it took 107 minutes on
