@@ -310,6 +310,36 @@ router's count, and area is the core in um2.
      - pass
      - 21,549
      - ``partition_input_path.rst``
+   * - ninth day, eighth day's boxes, main build
+     - top
+     - tree, after repair; global route stopped (not converging)
+     - -305.6
+     - -110,593.3 (repair's figure)
+     - -62.1 (repair's figure)
+     - 40,561 (global route, tenth iteration's report)
+     - not run
+     - not recorded
+     - ``top_clock_tree.rst``, ``top_place.rst``
+   * - ninth day, boxes of 76e1b3a
+     - top
+     - placed
+     - -6.5
+     - -55.6
+     - -40.7 (ideal clock)
+     - 5,036 (placed report's route)
+     - not run
+     - 9,821 (cells)
+     - ``top_place.rst``
+   * - ninth day, boxes of 76e1b3a
+     - top
+     - tree, after repair; global route
+     - -94.6
+     - -29,890.5 (repair's figure)
+     - -67.7 (repair's figure)
+     - 169 (five extra iterations, the rest left to detailed routing)
+     - not run
+     - not recorded
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

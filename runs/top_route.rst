@@ -1,6 +1,52 @@
 Top clock tree, routing and GDS
 ===============================
 
+Ninth day
+---------
+
+``make top-final`` on the present RTL (a8e6c44) with the boxes of 76e1b3a,
+threads pinned at 8, from global placement at 00:20 UTC, with the final
+partition views of the eighth day (``runs/top_place.rst``, ninth day). The
+tree stage (1,613 s) left setup at -94.6 ps after its repair (235 endpoints,
+the enables of the distributor entries' clock gates) and hold at -67.7 ps on
+``u_port1.taken`` after 1,370 hold buffers (RSZ-0064).
+
+Global route ran three times on that tree-stage database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - after 5 extra iterations
+     - after 10
+     - outcome
+   * - the platform's reduction of a quarter on every layer (01:40 UTC)
+     - 4,252 gcells, overflow 6,246
+     - not reached
+     - stopped at 02:07 in iteration 7, about 5 minutes an iteration
+   * - M2 a fifth, M3 to M7 a tenth (``top_pre_global_route.tcl``, 02:07 UTC)
+     - 98 gcells, overflow 516
+     - 24 gcells, overflow 828
+     - stopped at 02:43 in iteration 14, about 2.5 minutes an iteration
+   * - the same, five extra iterations, the rest left to detailed routing
+       (02:44 UTC)
+     - overflow 169 (M6 144, M4 22, M3 2, M5 1), 3.00 m of wire
+     - not run
+     - done in 1,188 s; the router dropped the clock rule of three clock
+       nets to ease congestion (GRT-0273), among them the partition clock
+       net above
+
+In the first, the overflow lay at x = 290 to 410 um across the spine's whole
+height (y = 100 to 210 um), where about 3,000 nets cross (816 and 809 from the
+distributor's two streams, 257 from the fill spine, 239 of partition 4's
+evict data, 300 sample inputs): the spine's horizontal layers were full, and
+no bus can leave it, since the partitions take M2 to M6 and M7 runs upright.
+In the second, 808 of the 828 sat in four gcells of no capacity at the
+corners of partition 1's and partition 5's edges by the spine (x = 229.1 to
+230.3 um), each with usage 202 from a partition clock net
+(``clk_part_23056462``) and a scan input; the other 20 gcells were one track
+over.
+
 Third day
 ---------
 

@@ -78,6 +78,20 @@ and the result port's wait register loads while empty
 (`runs/top_clock_tree.rst`). The top has still not been routed on the present
 RTL.
 
+On the ninth day the eighth day's top stopped again in global route, whose
+overflow grew from 31,801 to 40,561 between its fifth and tenth iterations.
+Two causes were read on the placement and fixed in the unit boxes: the
+centre box had taken the result ports' next-state logic to the centre, and at
+140 um it was too crowded to route. With the ports' logic kept at the east
+end and the centre box 260 um wide, the top placed at -6.5 ps (TNS -55.6 ps,
+against -301.0 ps and -7.8 ns), and its placed route overflowed 5,036 against
+72,853 (`runs/top_place.rst`). The tree stage left -94.6 ps after its repair
+and a hold miss of -67.7 ps on an input. Global route then found the spine's
+horizontal layers full where about 3,000 nets cross it; with less track
+reserve on the upper layers it ended at 169 of overflow, left to detailed
+routing (`runs/top_route.rst`). Global route is now a flow stage of its own,
+and the top's detailed route runs on 14 threads. ROUTE_STATUS
+
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
 partition.
@@ -95,8 +109,8 @@ table. Layout figures without a day come from the routed databases of RTL
 | sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist, SIGNOFF PASS (`runs/partition_input_path.rst`); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -165.9 ps after repair (eighth day, trial on a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF | `runs/signoff.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -94.6 ps after repair (ninth day, boxes of 76e1b3a), -165.9 ps (eighth day, trial on a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF; present RTL, tree stage: -67.7 ps left by the stage's repair on `u_port1.taken` (ninth day) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
 | partition utilization | 54% | pin registers: 56% after the tree, 57% after repair at global route with a 10 ps hold margin (12,330 um2, sixth day), 60% with 20 ps (12,982 um2, fifth day); fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
@@ -128,7 +142,7 @@ which is the project's sign-off.
 | `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
-| `make partition-abstract`, `make top-final` | each level through clock tree, routing, final report and GDS; the partition's views from its routed database |
+| `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
 | `make signoff` | both levels to GDS, `signoff run` on each (partition first), the shift IR variants and the own checks on the routed netlists; hours |
 | `make scan-shift`, `make mbist-netlist`, `make flat-sta`, `make level-checks` | the project's own checks on the netlists (`NETLIST_STAGE=6_final` for the routed ones) |
 | `make partition-eco` | the routed-database repair of the partition, a stage between routing and the final report (`flow/scripts/eco.tcl`) |
