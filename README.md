@@ -90,7 +90,8 @@ and a hold miss of -67.7 ps on an input. Global route then found the spine's
 horizontal layers full where about 3,000 nets cross it; with less track
 reserve on the upper layers it ended at 169 of overflow, left to detailed
 routing (`runs/top_route.rst`). Global route is now a flow stage of its own,
-and the top's detailed route runs on 14 threads. ROUTE_STATUS
+and the top's detailed route runs on 14 threads. The top has still not been
+routed to the end on the present RTL.
 
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
