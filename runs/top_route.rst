@@ -36,6 +36,12 @@ Global route ran three times on that tree-stage database:
        nets to ease congestion (GRT-0273), among them the partition clock
        net above
 
+The third run's repair at global route then fixed 981 slew misses with 728
+buffers (1,160 s), and the flow's incremental route after it, which passes no
+``-allow_congestion``, stopped the stage on GRT-0116 with the same overflow.
+``top_pre_global_route.tcl`` now adds the flag to every global route call of
+the stage, and the stage started again at 03:32 UTC.
+
 In the first, the overflow lay at x = 290 to 410 um across the spine's whole
 height (y = 100 to 210 um), where about 3,000 nets cross (816 and 809 from the
 distributor's two streams, 257 from the fill spine, 239 of partition 4's
