@@ -40,7 +40,11 @@ The third run's repair at global route then fixed 981 slew misses with 728
 buffers (1,160 s), and the flow's incremental route after it, which passes no
 ``-allow_congestion``, stopped the stage on GRT-0116 with the same overflow.
 ``top_pre_global_route.tcl`` now adds the flag to every global route call of
-the stage, and the stage started again at 03:32 UTC.
+the stage, and the stage started again at 03:32 UTC. It reached the same
+169 of overflow, repaired slew (1,180 s), passed the incremental route (34 s),
+and at 04:28 UTC, when these records were written, was in its setup repair:
+457 failing endpoints, -111.5 ps on the enables of the distributor entries'
+clock gates. Its stamp was not written; detailed routing did not start.
 
 In the first, the overflow lay at x = 290 to 410 um across the spine's whole
 height (y = 100 to 210 um), where about 3,000 nets cross (816 and 809 from the
