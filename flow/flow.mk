@@ -104,7 +104,10 @@ top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl,$(top_cts_key)$(
 # Its thread count is part of its key, so that it repeats.
 top_route_cores := 14
 top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
-top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_route_key))
+# The top's routed-database repair is the partition's, on the detailed
+# route's thread count: setup, hold and slew misses that routing leaves.
+top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key))
+top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_eco_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
 # of this stage and every later one, and starts the stage's clock.
@@ -191,22 +194,27 @@ partition_name := dsu_partition
 top_name := dsu_top
 partition_before_final := eco
 partition_before_final_key := $(partition_eco_key)
-top_before_final := route
-top_before_final_key := $(top_route_key)
+top_before_final := eco
+top_before_final_key := $(top_eco_key)
 $(eval $(call late_stages,partition,$(PARTITION_CONFIG),$(PARTITION_RTL)))
 
 # ROUTED ECO
 # flow/scripts/eco.tcl reads the routed database with its extracted
 # parasitics, repairs slew, setup and hold, routes again and writes
 # 5_route.odb, which the final stage reads.
-$(partition_build)/stamps/eco.$(partition_eco_key): | $(partition_build)/stamps/route.$(partition_route_key)
-	$(call stage,dsu_partition,eco)
-	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	$(call finish,dsu_partition,eco)
+# $(call eco_stage,LEVEL,CONFIG,RTL,CORES)
+define eco_stage
+$$($(1)_build)/stamps/eco.$$($(1)_eco_key): | $$($(1)_build)/stamps/route.$$($(1)_route_key)
+	$$(call stage,$$($(1)_name),eco)
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$$(call finish,$$($(1)_name),eco)
 
-.PHONY: partition-eco
-partition-eco: $(partition_build)/stamps/eco.$(partition_eco_key)
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_build)/stamps/eco.$$($(1)_eco_key)
+endef
+$(eval $(call eco_stage,partition,$(PARTITION_CONFIG),$(PARTITION_RTL)))
+$(eval $(call eco_stage,top,$(TOP_CONFIG),$(TOP_RTL),$(top_route_cores)))
 
 # Each timing view is written from the routed partition in a session with its
 # corner alone: with both loaded, the fast view takes the slow clock-to-output.
