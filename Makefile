@@ -21,12 +21,17 @@ help:
 # FUNCTION
 # Each level gets its own out folder, because a run empties it. The two runs
 # go side by side, since each spends most of its time in one simulator build.
+# The top's mutants take the longest (1,330 s at 7 jobs in a clean clone's
+# make test, against the partition's whole run of 720 s), so the top gets
+# more of the jobs.
 FUNCTION_CORES ?= 7
+FUNCTION_CORES_PARTITION ?= $(shell expr $(FUNCTION_CORES) \* 5 / 7)
+FUNCTION_CORES_TOP ?= $(shell expr $(FUNCTION_CORES) \* 2 - $(FUNCTION_CORES_PARTITION))
 .PHONY: function-signoff
 function-signoff:
 	mkdir -p build/logs
-	$(SIGNOFF) run signoff/dsu_partition.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/dsu_partition.function > build/logs/function_partition.log 2>&1 & partition=$$!; \
-	$(SIGNOFF) run signoff/dsu_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/dsu_top.function > build/logs/function_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/dsu_partition.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_PARTITION) --out build/signoff/dsu_partition.function > build/logs/function_partition.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/dsu_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_TOP) --out build/signoff/dsu_top.function > build/logs/function_top.log 2>&1 & top=$$!; \
 	wait $$partition; partition_status=$$?; wait $$top; top_status=$$?; \
 	cat build/logs/function_partition.log build/logs/function_top.log; \
 	test $$partition_status -eq 0 -a $$top_status -eq 0
@@ -37,10 +42,14 @@ xcheck:
 
 # EARLY CHECKS
 # The partition is judged on the database that CI placed, the top on its
-# synthesized netlist.
-.PHONY: early
-early: ci-partition-place top-synth
+# synthesized netlist. The two are separate targets, so that the top's starts
+# once its synthesis ends: one after the other, they ended a clean clone's
+# make test four minutes after the function runs.
+.PHONY: early early-partition early-top
+early: early-partition early-top
+early-partition: ci-partition-place
 	$(SIGNOFF) run signoff/dsu_partition.toml --early build/flow/dsu_partition/results/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition.early
+early-top: top-synth
 	$(SIGNOFF) run signoff/dsu_top.toml --early build/flow/dsu_top/results/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/dsu_top.early
 
 # CI
@@ -49,7 +58,7 @@ early: ci-partition-place top-synth
 .PHONY: test test-parts
 test:
 	$(MAKE) --no-print-directory -j4 test-parts
-test-parts: function-signoff xcheck ci-partition-place early check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case
+test-parts: function-signoff xcheck ci-partition-place early-partition early-top check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case
 
 # FULL SIGN-OFF
 # Both levels to GDS, the partition's run first (the top's levels check reads
