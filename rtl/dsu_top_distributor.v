@@ -84,6 +84,19 @@ module dsu_top_distributor (
   assign smp0_ready = ready0;
   assign smp1_ready = ready1;
 
+  // An entry that is free while its input is ready loads the pins every
+  // cycle, and keeps what it holds once written; only the valid bits take the
+  // acceptance. The sample valid then reaches registers only, not the entry
+  // banks' clock gates, whose enables come from registers: from the valid
+  // pin, the gates' enables missed setup by 211 ps at SS after the tree (top
+  // clock tree record). An entry's content is read only while it is valid.
+  wire [3:0]  load;
+
+  assign load[0] = ready0 & ~entry_valid[0];
+  assign load[1] = ready0 & entry_valid[0];
+  assign load[2] = ready1 & ~entry_valid[2];
+  assign load[3] = ready1 & entry_valid[2];
+
   // SLOT RESOLUTION
   // A block takes its slot on the edge after acceptance, so the key is captured from the pins every cycle.
   reg        fresh0_valid;
@@ -129,7 +142,7 @@ module dsu_top_distributor (
     for (g = 0; g < 4; g = g + 1) begin : gen_entry
       dsu_gated_register #(.WIDTH(BLOCK)) u_block (
         .clk         (clk),
-        .enable      (write[g]),
+        .enable      (load[g]),
         .test_enable (scan_en),
         .d           (g < 2 ? smp0_data[BLOCK-1:0] : smp1_data[BLOCK-1:0]),
         .q           (entry_block[g*BLOCK +: BLOCK])
@@ -149,7 +162,7 @@ module dsu_top_distributor (
       // held entry's block does not change.
       dsu_gated_register #(.WIDTH(8)) u_target (
         .clk         (clk),
-        .enable      (write[g]),
+        .enable      (load[g]),
         .test_enable (scan_en),
         .d           (8'd1 << (g < 2 ? smp0_data[402:400] : smp1_data[402:400])),
         .q           (entry_target[g*8 +: 8])

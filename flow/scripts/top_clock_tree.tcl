@@ -108,6 +108,88 @@ proc is_clock_gate {inst} {
     return 0
 }
 
+# LOCAL GATES
+# A gate whose registers lie apart takes its clock at the H-tree node over all
+# of them, and the tree builder's tree below it then has to make up the rest
+# of the register latency: a distributor entry gate sat 343 ps ahead of the
+# registers that the sample inputs are referred to, and its enable missed by
+# 211 ps at SS after the tree (top clock tree record, tenth day). Such a gate
+# is cloned, one copy for each group of its registers within the reach below,
+# so that every copy drives its own registers from beside them.
+set ::direct_reach 30.0 ;# um, half perimeter of the registers' box
+proc register_groups {terms} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points {}
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $term]
+    }
+    # First fit in order of x: a register joins the first group whose box it
+    # keeps within reach.
+    set groups {}
+    foreach point [lsort -real -index 0 $points] {
+        lassign $point x y term
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] x0 y0 x1 y1 members
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 + $ny1 - $ny0 <= $::direct_reach} {
+                lset groups $i [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $term]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y $x $y [list $term]]
+        }
+    }
+    return [lmap group $groups { lindex $group 4 }]
+}
+
+set clones 0
+set cloned_gates 0
+foreach pin [net_loads clk] {
+    set inst [get_cells -of_objects $pin]
+    set gate [sta::sta_to_db_inst $inst]
+    if {[[$gate getMaster] isBlock] || ![is_clock_gate $inst]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap term [$gated getITerms] { if {![$term isInputSignal]} continue; set term }]
+    set groups [register_groups $sinks]
+    if {[llength $groups] < 2} continue
+    incr cloned_gates
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm ENA] getNet]
+    set test_net [[$gate findITerm SE] getNet]
+    set k 0
+    foreach group [lrange $groups 1 end] {
+        incr k
+        set name "[$gate getName]_local$k"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        set net [odb::dbNet_create $block "[$gated getName]_local$k"]
+        [$clone findITerm CLK] connect $clock_net
+        if {$enable_net ne "NULL"} { [$clone findITerm ENA] connect $enable_net }
+        if {$test_net ne "NULL"} { [$clone findITerm SE] connect $test_net }
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach term $group {
+            $term disconnect
+            $term connect $net
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts [format "clock structure: %d gates with registers apart get %d copies" $cloned_gates $clones]
+
 set partition_pins {}
 set gate_pins {}
 set register_pins {}
@@ -132,7 +214,7 @@ puts [format "clock structure: %d partition clock pins, %d clock gates, %d regis
 # on 32 flops. ICGx8DC drives harder but wants 110 to 135 ps of enable setup
 # at SS against ICGx5's 60 to 70 (top clock tree record).
 set direct_cell [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
-set direct_reach 30.0 ;# um, half perimeter of the registers' box
+set direct_reach $::direct_reach
 set ::direct_nets {}
 foreach pin $gate_pins {
     set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
