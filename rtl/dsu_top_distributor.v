@@ -87,9 +87,10 @@ module dsu_top_distributor (
   // An entry that is free while its input is ready loads the pins every
   // cycle, and keeps what it holds once written; only the valid bits take the
   // acceptance. The sample valid then reaches registers only, not the entry
-  // banks' clock gates, whose enables come from registers: from the valid
-  // pin, the gates' enables missed setup by 211 ps at SS after the tree (top
-  // clock tree record). An entry's content is read only while it is valid.
+  // banks' clock gates, whose enables come from registers. From the valid
+  // pin, the gates' enables were the worst class of the top's tree stage:
+  // -94.6 ps on 235 endpoints after its repair (top clock tree record). An
+  // entry's content is read only while it is valid.
   wire [3:0]  load;
 
   assign load[0] = ready0 & ~entry_valid[0];

@@ -110,12 +110,13 @@ proc is_clock_gate {inst} {
 
 # LOCAL GATES
 # A gate whose registers lie apart takes its clock at the H-tree node over all
-# of them, and the tree builder's tree below it then has to make up the rest
-# of the register latency: a distributor entry gate sat 343 ps ahead of the
-# registers that the sample inputs are referred to, and its enable missed by
-# 211 ps at SS after the tree (top clock tree record, tenth day). Such a gate
-# is cloned, one copy for each group of its registers within the reach below,
-# so that every copy drives its own registers from beside them.
+# of them, ahead of its registers by the tree that the tree builder makes
+# below it, and its enable has that much less time. Such a gate is cloned, one
+# copy for each group of its registers within the reach below, so that every
+# copy drives its own registers from beside them. On the ninth day's placed
+# top, 137 gates got 192 copies, and the tree stage's repair left 73
+# endpoints at -91.1 ps in place of 235 at -94.6 ps (top clock tree record,
+# tenth day).
 set ::direct_reach 30.0 ;# um, half perimeter of the registers' box
 proc register_groups {terms} {
     set block [ord::get_db_block]
