@@ -96,9 +96,13 @@ top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flo
 # 24 gcells after ten (overflow 828), and 808 of it sat in four gcells of no
 # capacity at the partitions' clock and scan pins on their corners, where
 # iterations change nothing.
-top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1 GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# The kit has no antenna diode cell, so the stage's antenna repair can insert
+# nothing (GRT-0246); on the tenth day's run, whose routes ended with overflow,
+# the parasitics estimate right after it found no global routes (EST-0005) and
+# stopped the stage after 78 minutes. Antennas are judged at sign-off.
+top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
 top_grt_hook := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/top_pre_global_route.tcl)
-top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl,$(top_cts_key)$(top_route_settings))
+top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl flow/scripts/allow_congestion.tcl,$(top_cts_key)$(top_route_settings))
 # The top's detailed routing runs on 14 threads: on 8 it took 107 minutes on
 # the third day, and nothing else runs beside it in the top's part of the flow.
 # Its thread count is part of its key, so that it repeats.
@@ -106,7 +110,7 @@ top_route_cores := 14
 top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
 # The top's routed-database repair is the partition's, on the detailed
 # route's thread count: setup, hold and slew misses that routing leaves.
-top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key))
+top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key))
 top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_eco_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
@@ -202,19 +206,19 @@ $(eval $(call late_stages,partition,$(PARTITION_CONFIG),$(PARTITION_RTL)))
 # flow/scripts/eco.tcl reads the routed database with its extracted
 # parasitics, repairs slew, setup and hold, routes again and writes
 # 5_route.odb, which the final stage reads.
-# $(call eco_stage,LEVEL,CONFIG,RTL,CORES)
+# $(call eco_stage,LEVEL,CONFIG,RTL,CORES,SCRIPT)
 define eco_stage
 $$($(1)_build)/stamps/eco.$$($(1)_eco_key): | $$($(1)_build)/stamps/route.$$($(1)_route_key)
 	$$(call stage,$$($(1)_name),eco)
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/$(5)) RUN_LOG_NAME_STEM=5_4_eco
 	$$(call finish,$$($(1)_name),eco)
 
 .PHONY: $(1)-eco
 $(1)-eco: $$($(1)_build)/stamps/eco.$$($(1)_eco_key)
 endef
-$(eval $(call eco_stage,partition,$(PARTITION_CONFIG),$(PARTITION_RTL)))
-$(eval $(call eco_stage,top,$(TOP_CONFIG),$(TOP_RTL),$(top_route_cores)))
+$(eval $(call eco_stage,partition,$(PARTITION_CONFIG),$(PARTITION_RTL),,eco.tcl))
+$(eval $(call eco_stage,top,$(TOP_CONFIG),$(TOP_RTL),$(top_route_cores),top_eco.tcl))
 
 # Each timing view is written from the routed partition in a session with its
 # corner alone: with both loaded, the fast view takes the slow clock-to-output.

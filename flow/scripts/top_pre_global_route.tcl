@@ -14,10 +14,5 @@ set_global_routing_layer_adjustment M3-M7 0.10
 # The stage's own route runs with -allow_congestion (GLOBAL_ROUTE_ARGS in the
 # flow's makefile), but the flow's incremental routes after each repair pass no
 # such flag, and the first of them stopped the ninth day's run on GRT-0116 with
-# the same 169 of overflow. Every global_route call of this stage tolerates it.
-if {[info commands ::grt_global_route_command] eq ""} {
-    rename ::global_route ::grt_global_route_command
-    proc ::global_route {args} {
-        ::grt_global_route_command -allow_congestion {*}$args
-    }
-}
+# the same 169 of overflow.
+source [file join [file dirname [info script]] allow_congestion.tcl]
