@@ -109,8 +109,12 @@ top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl flow/scripts/all
 top_route_cores := 14
 top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
 # The top's routed-database repair is the partition's, on the detailed
-# route's thread count: setup, hold and slew misses that routing leaves.
-top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key))
+# route's thread count: setup, hold and slew misses that routing leaves. Its
+# setup repair stops after 300 passes: the tree stage's repair took 1,700
+# passes and 12 minutes with hold, and left its worst class, the distributor
+# entries' clock-gate enables, where it found it (top clock tree record).
+top_eco_settings := ECO_SETUP_PASSES=300
+top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key) $(top_eco_settings))
 top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_eco_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
@@ -211,7 +215,7 @@ define eco_stage
 $$($(1)_build)/stamps/eco.$$($(1)_eco_key): | $$($(1)_build)/stamps/route.$$($(1)_route_key)
 	$$(call stage,$$($(1)_name),eco)
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/$(5)) RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/$(5)) RUN_LOG_NAME_STEM=5_4_eco $$($(1)_eco_settings)
 	$$(call finish,$$($(1)_name),eco)
 
 .PHONY: $(1)-eco

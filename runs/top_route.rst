@@ -1,6 +1,33 @@
 Top clock tree, routing and GDS
 ===============================
 
+Tenth day
+---------
+
+``make top-final`` again on the ninth day's tree-stage database (a8e6c44 RTL,
+8 threads for the stage), from 04:53 UTC, on the flow of 931d083. Global
+route repeated the ninth day's figures: pin access 601 s, the route 1,785 s
+with 169 of overflow (M6 and M4) and 3,000,981 um of wire, the clock rule
+dropped on the same three nets (GRT-0273). Its repair fixed 981 slew misses
+with 728 buffers and 274 resized cells (1,403 s), and the setup and hold
+repair (706 s) took the worst setup from -262.1 ps (457 endpoints, the worst
+at partition 4's BIST address input) to -111.5 ps (310 endpoints, the enables
+of the distributor entries' clock gates), and hold to -35.5 ps on
+``u_collector.u_port1.taken`` with 247 buffers.
+
+The stage then stopped on EST-0005 ("Run global_route before estimating
+parasitics") at 06:11 UTC, after 78 minutes, in the parasitics estimate that
+follows the flow's antenna repair. The kit has no antenna diode cell, so the
+repair inserts nothing (GRT-0246). As read in the router's source, a router
+with overflow reports its routes only while its overflow tolerance is set,
+and the antenna repair command sets that tolerance from its own flags, of
+which it was given none; the same estimate after the earlier incremental
+routes, which carried the flag, had passed. The top's global route now
+skips the antenna repair (``SKIP_ANTENNA_REPAIR``; antennas are judged at
+sign-off), and the tolerance is one script, ``allow_congestion.tcl``, which
+the top's routed-database repair sources too. The stage started again at
+06:24 UTC.
+
 Ninth day
 ---------
 
