@@ -452,3 +452,76 @@ need the trim to measure both corners. Not changed this session.
 
 The global route of this run did not converge and was stopped
 (``runs/top_place.rst``, ninth day).
+
+Tenth day: local gate copies and the distributor's entry loads
+--------------------------------------------------------------
+
+Two changes were tried at the tree stage on the ninth day's boxes, each in a
+trial folder with its own ``make top-cts`` (8 threads, the final partition
+views of the eighth day):
+
+- **Local gate copies** (``top_clock_tree.tcl``). A gate whose registers lie
+  more than 30 um apart (half perimeter) took its clock at the H-tree node
+  over all of them, ahead of its registers by the tree that the tree builder
+  made below it. Such a gate is now cloned, one copy for each group of its
+  registers within 30 um, so every gate drives its registers itself from
+  their centroid and takes its clock at its slice's tap. The trial started
+  from the ninth day's placed database.
+- **Entry loads** (``dsu_top_distributor.v``). A free skid entry loads the
+  sample pins on every cycle that its input is ready, and only the entry's
+  valid bit takes the acceptance; the valid pin then reaches registers only,
+  not the entry banks' clock gates, whose enables come from registers. An
+  entry's content is read only while it is valid, so the ports see the same
+  cycles: the top's bench, coverage and mutants pass on it (the same three
+  survivors), and so does ``make xcheck``. The trial ran from synthesis with
+  both changes.
+
+Figures from each run's ``4_1_cts.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ninth day (main build)
+     - local gate copies
+     - copies and entry loads
+   * - gates with registers apart, copies made
+     - none made
+     - 137, 192 copies
+     - 131, 177 copies
+   * - gates driving their registers directly
+     - 227 of 364
+     - 556 of 556
+     - 540 of 541
+   * - register groups after the trim, SS
+     - 854.7 to 887.9 ps, partitions 870.2 ps
+     - 837.5 to 862.2 ps, partitions 852.8 ps
+     - 839.1 to 864.0 ps, partitions 852.8 ps
+   * - setup before the stage's repair
+     - -232.5 ps, 397 endpoints
+     - -210.9 ps, 436 endpoints
+     - -221.0 ps, 547 endpoints
+   * - setup after it
+     - -94.6 ps, 235 endpoints (entry gate enables)
+     - -91.1 ps, 73 endpoints (entry gate enables)
+     - -76.7 ps, 295 endpoints (``u_port0.write_pointer``)
+   * - hold buffers, hold left
+     - 1,370, -67.7 ps (``u_port1.taken``)
+     - 1,197, -62.2 ps (``u_port0.taken``)
+     - 392, -59.7 ps (``u_port0.taken``)
+   * - stage time
+     - 1,613 s
+     - 1,961 s
+     - 1,694 s
+
+With both changes, the failing endpoints after the stage's repair, read with
+propagated clocks on the trial's tree-stage database (``find_timing_paths``
+at SS, one path an endpoint), are: 138 in the distributor's entry state
+registers and 60 in its stream registers, from the slot lookup's
+``fresh*_key`` registers (worst -48.7 ps); 25 in the result ports from the
+``res*_ready`` inputs (-76.7 ps); 40 partition BIST address and data inputs
+from ``u_stage_west.bist_address`` and ``u_mbist`` (-65.5 ps); 16 partition
+fill data inputs from the fill spine (-23.2 ps); 13 in the collector's
+candidates (-22.8 ps); the rest within -22 ps. The entry gate enables are
+gone from the list. Both changes are in the flow and the RTL; the trial went
+on to global route (``runs/top_route.rst``, tenth day).

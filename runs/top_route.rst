@@ -26,7 +26,10 @@ routes, which carried the flag, had passed. The top's global route now
 skips the antenna repair (``SKIP_ANTENNA_REPAIR``; antennas are judged at
 sign-off), and the tolerance is one script, ``allow_congestion.tcl``, which
 the top's routed-database repair sources too. The stage started again at
-06:24 UTC.
+06:24 UTC and passed in 4,072 s with the same figures up to its hold repair,
+and the parasitics estimate after the last incremental route found the
+routes (``5_1_grt.log``). Detailed routing started at 07:31 UTC on 14
+threads.
 
 Ninth day
 ---------
