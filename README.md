@@ -93,6 +93,23 @@ routing (`runs/top_route.rst`). Global route is now a flow stage of its own,
 and the top's detailed route runs on 14 threads. The top has still not been
 routed to the end on the present RTL.
 
+On the tenth day the top's global route passed on the ninth day's tree-stage
+database (overflow 169, left to detailed routing) once the stage's antenna
+repair was dropped: the kit has no diode cell, and the repair had reset the
+router's overflow tolerance, so the next parasitics estimate found no routes
+and stopped the stage. Its repair left setup at -111.5 ps on 310 endpoints
+and hold at -35.5 ps (`runs/top_route.rst`). Detailed routing then ran on 14
+threads and had not finished when the session's work landed. The flow now
+repairs the routed top by ECO, as it does the partition. Two fixes of the
+tree stage's worst class, the distributor entries' clock-gate enables fed
+from the sample valid pins, are in the flow and the RTL: every clock gate is
+cloned so that each copy drives registers within 30 um, and a free skid
+entry loads the sample pins whenever its input is ready, so that only its
+valid bit takes the acceptance. A trial from synthesis with both left the
+tree stage at -76.7 ps on 295 endpoints, with 392 hold buffers against
+1,370 (`runs/top_clock_tree.rst`). The routed figures below are still those
+of the earlier RTL where the top is concerned.
+
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
 partition.
@@ -110,8 +127,8 @@ table. Layout figures without a day come from the routed databases of RTL
 | sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist, SIGNOFF PASS (`runs/partition_input_path.rst`); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -94.6 ps after repair (ninth day, boxes of 76e1b3a), -165.9 ps (eighth day, trial on a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF; present RTL, tree stage: -67.7 ps left by the stage's repair on `u_port1.taken` (ninth day) | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -76.7 ps after repair (tenth day, trial with local gate copies and entry loads), -94.6 ps (ninth day, boxes of 76e1b3a, RTL a8e6c44), -111.5 ps after the repair at global route (tenth day, RTL a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF; present RTL, tree stage: -59.7 ps left by the stage's repair on `u_port0.taken` after 392 buffers (tenth day, trial), -67.7 ps on `u_port1.taken` after 1,370 (ninth day); -35.5 ps after the repair at global route (tenth day, RTL a8e6c44) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
 | partition utilization | 54% | pin registers: 56% after the tree, 57% after repair at global route with a 10 ps hold margin (12,330 um2, sixth day), 60% with 20 ps (12,982 um2, fifth day); fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
@@ -140,7 +157,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,387 s in a clean clone on this machine beside two flow runs (tenth day, before the entry-load RTL), against 1,629 s before the two early checks were split and the jobs shared 5 to 9 |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
