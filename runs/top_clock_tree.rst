@@ -523,5 +523,18 @@ registers and 60 in its stream registers, from the slot lookup's
 from ``u_stage_west.bist_address`` and ``u_mbist`` (-65.5 ps); 16 partition
 fill data inputs from the fill spine (-23.2 ps); 13 in the collector's
 candidates (-22.8 ps); the rest within -22 ps. The entry gate enables are
-gone from the list. Both changes are in the flow and the RTL; the trial went
+gone from the list. Three of these paths were read point by point:
+
+- the slot lookup, ``fresh1_key[1]`` at x = 530 um to
+  ``u_stream1.g_group[14].value[12]``: it runs west through seven buffers to
+  a NAND2 (``_35371_``) at x = 82 um, beside the AHB block, whose inputs both
+  come from the centre, and back east to x = 321 um (-48.7 ps). Why the
+  placer left that gate at the west end was not read;
+- ``res0_ready`` to ``u_port0.write_pointer[1]``: seven gates and a buffer after
+  the pin's buffer, 230 ps in all against the specification's one buffer into
+  the output register's gate and the port's valids (-76.7 ps);
+- ``u_stage_west.bist_address[2]`` to ``u_part6/mbist_cmd_addr[2]``: two
+  BUFx6f cells by the register, then one unbuffered wire of 277 ps to the
+  partition pin 240 um away (-65.5 ps), which the repair at global route
+  buffers. Both changes are in the flow and the RTL; the trial went
 on to global route (``runs/top_route.rst``, tenth day).

@@ -31,6 +31,43 @@ and the parasitics estimate after the last incremental route found the
 routes (``5_1_grt.log``). Detailed routing started at 07:31 UTC on 14
 threads.
 
+Detailed routing (``5_2_route.log``), one line per iteration as the router
+printed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations at its end
+     - time
+     - memory
+   * - 0
+     - 60,914 (52,127 in the workers; shorts and end-of-line keep-outs on
+       M2 to M4 the most: M2 5,066 shorts and 7,917 keep-outs, M4 4,157 and
+       5,930)
+     - 52 minutes, 10 h of CPU
+     - 25.0 GB at peak
+   * - 1
+     - ITER1
+     - ITER1TIME
+     - 
+
+The partition's route went from 20,321 violations after its first
+iteration to none in six, in 3 h 10 min on 8 threads; at this rate the top's
+needs more than a session. The router's count is high where global route
+left its overflow and packed the spine's horizontal layers with the reduced
+reserve; the markers' places were not read.
+
+The trial with local gate copies and the distributor's entry loads
+(``runs/top_clock_tree.rst``, tenth day) went on to global route in its own
+folder (``make top-grt``, 8 threads, flow of f8c63c0): overflow 164 (M6 134,
+M4 16, M3 9, M2 5) and 3,065,559 um of wire after five extra iterations;
+repair fixed 1,042 slew misses with 766 buffers (1,431 s); setup went from
+-289.3 ps (527 endpoints, partition 4's BIST address input) to -111.2 ps on
+245 endpoints, the worst at ``u_distributor.u_stream0`` from the slot
+lookup's key registers; hold ended at -49.3 ps on ``u_port0.taken`` after 295
+buffers (849 s for setup and hold).
+
 Ninth day
 ---------
 
