@@ -340,6 +340,36 @@ router's count, and area is the core in um2.
      - not run
      - not recorded
      - ``top_route.rst``
+   * - tenth day, ninth day's tree-stage database again
+     - top
+     - global route passed; detailed route not finished
+     - -111.5 (repair's figure)
+     - -29,907.6 (repair's figure)
+     - -35.5 (repair's figure)
+     - 169
+     - 60,914 after the first iteration
+     - not recorded
+     - ``top_route.rst``
+   * - tenth day, trial: local gate copies
+     - top
+     - tree, after repair
+     - -91.1
+     - -27,900.0 (repair's figure)
+     - -62.2 (repair's figure)
+     - not run
+     - not run
+     - not recorded
+     - ``top_clock_tree.rst``
+   * - tenth day, trial: local gate copies and entry loads, from synthesis
+     - top
+     - tree, after repair; global route
+     - -76.7 at the tree stage, -111.2 at global route
+     - -28,725.3 and -28,438.3 (repairs' figures)
+     - -59.7 and -49.3 (repairs' figures)
+     - 164
+     - not run
+     - not recorded
+     - ``top_clock_tree.rst``, ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.
