@@ -536,5 +536,7 @@ gone from the list. Three of these paths were read point by point:
 - ``u_stage_west.bist_address[2]`` to ``u_part6/mbist_cmd_addr[2]``: two
   BUFx6f cells by the register, then one unbuffered wire of 277 ps to the
   partition pin 240 um away (-65.5 ps), which the repair at global route
-  buffers. Both changes are in the flow and the RTL; the trial went
-on to global route (``runs/top_route.rst``, tenth day).
+  buffers.
+
+Both changes are in the flow and the RTL; the trial went on to global route
+(``runs/top_route.rst``, tenth day).
