@@ -48,15 +48,21 @@ printed it:
      - 52 minutes, 10 h of CPU
      - 25.0 GB at peak
    * - 1
-     - ITER1
-     - ITER1TIME
-     - 
+     - 22,304
+     - 84 minutes, 17 h of CPU
+     - 27.3 GB at peak
 
-The partition's route went from 20,321 violations after its first
-iteration to none in six, in 3 h 10 min on 8 threads; at this rate the top's
-needs more than a session. The router's count is high where global route
-left its overflow and packed the spine's horizontal layers with the reduced
-reserve; the markers' places were not read.
+The second iteration had started when the session's work landed, which
+stopped the run. The partition's route went from 20,321 violations after its
+first iteration and 3,420 after its second to none after its sixth, in
+3 h 10 min on 8 threads; at the top's pace, about 1.5 hours an iteration,
+its route needs more than a session. Where the markers lie was not read. The
+spine's horizontal layers (M2, M4, M6) carry about 3,000 crossing nets with
+the track reserve cut to a tenth, while M7 carries 3% of its resources and
+M8 is closed to signals. A global route with M8 open (``set_routing_layers
+-signal M2-M8``, the trial's tree-stage database, a scratch script) stopped
+on GRT-0183, a heap underflow in 3D maze routing, in its second round of
+extra iterations; it was not pursued.
 
 The trial with local gate copies and the distributor's entry loads
 (``runs/top_clock_tree.rst``, tenth day) went on to global route in its own

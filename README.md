@@ -99,7 +99,11 @@ repair was dropped: the kit has no diode cell, and the repair had reset the
 router's overflow tolerance, so the next parasitics estimate found no routes
 and stopped the stage. Its repair left setup at -111.5 ps on 310 endpoints
 and hold at -35.5 ps (`runs/top_route.rst`). Detailed routing then ran on 14
-threads and had not finished when the session's work landed. The flow now
+threads: 60,914 violations after its first iteration (52 minutes) and 22,304
+after its second (84 minutes), where the partition needs six iterations to
+reach none; the landing stopped it. The top is therefore still not routed on
+the present RTL, and its routing time, set by the spine's crowded
+horizontal layers, is now the main obstacle. The flow now
 repairs the routed top by ECO, as it does the partition. Two fixes of the
 tree stage's worst class, the distributor entries' clock-gate enables fed
 from the sample valid pins, are in the flow and the RTL: every clock gate is
