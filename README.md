@@ -111,7 +111,8 @@ cloned so that each copy drives registers within 30 um, and a free skid
 entry loads the sample pins whenever its input is ready, so that only its
 valid bit takes the acceptance. A trial from synthesis with both left the
 tree stage at -76.7 ps on 295 endpoints, with 392 hold buffers against
-1,370 (`runs/top_clock_tree.rst`). The routed figures below are still those
+1,370, and global route at 164 of overflow and -111.2 ps on 245 endpoints,
+now led by the slot lookup (`runs/top_clock_tree.rst`, `runs/top_route.rst`). The routed figures below are still those
 of the earlier RTL where the top is concerned.
 
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
