@@ -540,3 +540,9 @@ gone from the list. Three of these paths were read point by point:
 
 Both changes are in the flow and the RTL; the trial went on to global route
 (``runs/top_route.rst``, tenth day).
+
+The trial's placed top (``dsu_top_placed.png`` of its placement stage,
+reduced), with the cells of the centre box between x = 314 and 574 um and the
+spine stages at each end:
+
+.. image:: dsu_top_placed_day10_trial.png
