@@ -1,6 +1,43 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Eleventh day: global-route reserve trial
+----------------------------------------
+
+A trial of the route's layer reserve, run by a scratch script outside the
+flow on a copy of the main build's global-route database (the eighth day's
+partition, whose sign-off passes): the global route was run again with more
+of M2 and M3 kept from it, then the first iteration of detailed routing on 8
+threads, against the main build's own route of the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow (platform's 0.25 on M2 to M6)
+     - trial (M2 0.60, M3 0.50, M4 0.30, M5 and M6 0.15)
+   * - global route demand, M2 / M3 / M4 / M5 / M6
+     - 148,115 / 226,307 / 126,336 / 64,220 / 71,564
+     - 91,249 / 169,254 / 155,856 / 131,316 / 101,789
+   * - global route overflow, wire
+     - 0, 450,417 um
+     - 0, 461,127 um
+   * - first detailed-route iteration
+     - 37 min 0 s, 20,321 violations
+     - 35 min 20 s, 15,984 violations
+   * - M2 end-of-line keep-outs, M2 shorts
+     - 5,181, 1,684
+     - 3,570, 778
+   * - peak memory
+     - 17.6 GB
+     - 18.5 GB
+
+The first iteration was 5% faster with a fifth fewer violations. The trial
+was stopped after it to free the machine for the top, so whether the later
+iterations, which took 2 h 26 min of the flow's 3 h 3 min, shorten was not
+measured. The flow is unchanged: new partition routes change its views, and
+with them every stage of the top from the floorplan on.
+
 Fourth day
 ----------
 

@@ -6,23 +6,27 @@
 # x = 320 um. With M2 to M7 alone, the ninth day's global route kept 4,252
 # gcells over capacity there after five extra iterations (overflow 6,246) with
 # the platform's quarter, so the reserve fell to a fifth on M2 and a tenth
-# above. The tenth day's route then passed with 169 of overflow, but its detailed route
-# ran 52 minutes on 14 threads for a first iteration with 60,914 violations,
-# most of them shorts and end-of-line keep-outs on M2 to M4 (tenth day, top
-# route record).
-# M8 therefore carries signals between its 2 um supply straps, above the
-# partitions as well as the spine, and M2 and M3, where the cells' pins are
-# reached, keep more room: 0.45 and 0.30 of their tracks. A trial global route
-# of the tenth day's tree-stage database so ended with no overflow (164
-# before), M2's demand down from 1,179,181 to 805,846 and 332,790 on M8
-# (eleventh day, top route record).
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M8 0.10
-# The clock nets stay on M2 to M7 with their non-default rules: a trial with
-# M8 open to them as well stopped on GRT-0183 (heap underflow in 3D maze
-# routing, tenth day); one with the rules taken off passed, as did this one.
-set_routing_layers -signal M2-M8 -clock M2-M7
+# above. The tenth day's route then passed with 169 of overflow, but its
+# detailed route ran 52 minutes on 14 threads for a first iteration with
+# 60,914 violations, most of them shorts and end-of-line keep-outs on M2 to
+# M4 (tenth day, top route record).
+# To relieve the spine, M8 also carries signals between its 2 um supply
+# straps, above the partitions as well as the spine. Next to a strap, a wire
+# needs 1 um of space (the kit's spacing table for wires 1 um wide and more,
+# over a run of 1.8 um), so of each 3 um gap about 1 um takes wires, and M8
+# keeps 0.65 of the tracks that the router sees. The clock nets keep the
+# platform's M4 to M7.
+# The layers are set before the reserves: a reserve set on a layer above the
+# router's top layer is dropped, and a trial that set M8's first routed as if
+# M8 had no straps (eleventh day, top route record).
+# With the clock nets on M2 to M7, a trial's global route put 1,934 endpoints
+# into hold misses (to -142.8 ps at FF; which clock arrivals moved was not
+# read); on M4 to M7, 60 (-47.7 ps), against 43 (-48.7 ps) without M8. The global route of the tenth day's repaired database so
+# ended with no overflow (164 before) and 80,417 of demand on M8.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3-M7 0.10
+set_global_routing_layer_adjustment M8 0.65
 
 # M8 PARASITICS
 # The platform gives M8 no resistance or capacitance, so wires there would
