@@ -370,6 +370,28 @@ router's count, and area is the core in um2.
      - not run
      - not recorded
      - ``top_clock_tree.rst``, ``top_route.rst``
+   * - eleventh day, global route with M8 open (flow f53265f), from the
+       tenth day's trial tree-stage database
+     - top
+     - global route
+     - -86.5 (repair's figure; -91.3 in the stage's report)
+     - -27,501.8 (repair's figure)
+     - -27.5 (repair's figure)
+     - 0
+     - not run
+     - not recorded
+     - ``top_route.rst``
+   * - eleventh day, trial: M8 open, first detailed-route iteration
+       (scratch, on the tenth day's trial global route)
+     - top
+     - first detailed-route iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 60,149 after the first iteration
+     - not recorded
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -412,3 +412,44 @@ Its placed report (main build, 76e1b3a, RTL a8e6c44; picture
    * - stage times (global placement, placement)
      - 1,783 s and 3,258 s
      - 1,845 s and 1,377 s
+
+Eleventh day: the slot lookup's first gates
+-------------------------------------------
+
+The tenth day's trial reached global route with its worst class in the
+distributor's slot lookup (-112.9 ps into ``u_stream0``). Its path ran from
+the key registers in the centre box to a NAND2 at x = 90 um, beside the AHB
+block, and back. A scratch script listed the cells that the key registers
+reach in the trial's placed database (``3_3_place_gp.odb``, after the unit
+boxes): 920 of 1,047 stand at x = 300 to 350 um, at the centre box's west
+end, and 60 at x = 50 to 150 um. The
+far ones are the first levels of the slot multiplexers. Their inputs are a
+slot register and a placement buffer of the key, both in the box, but the key
+reaches them through a tree of buffers, so the unit's forward glue, which
+stopped eight levels from the registers, never took them.
+
+Trial: the unit boxes applied again to that database, then the placement
+stage's repair and legalization, timing with ideal clocks (scratch script,
+3 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - forward glue
+     - cells taken into the centre box
+     - TNS
+     - distributor entry state and stream registers
+   * - eight levels (flow)
+     - 25,469
+     - -65.6 ns
+     - 159 failing endpoints, worst -260.9 ps
+   * - to any depth
+     - 25,615
+     - -31.9 ns
+     - none failing
+
+The other classes were the same in both (the candidates -292 ps, the BIST
+address wires that placement leaves unbuffered). The change, the forward
+glue's level limit replaced by a loop that ends when no cell is added, is not
+in the flow yet: it changes the placement stage's key, and the present global
+route (top route record, eleventh day) is kept for the top's detailed route.

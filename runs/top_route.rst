@@ -1,6 +1,161 @@
 Top clock tree, routing and GDS
 ===============================
 
+Eleventh day
+------------
+
+The tenth day's first detailed-route iteration (60,914 violations, 52
+minutes on 14 threads, shorts and end-of-line keep-outs on M2 to M4) made the
+top's route longer than a session. The trials below asked whether the
+spine's horizontal capacity was the cause. Each ran a scratch script outside
+the flow on a copy of the tenth day's trial global-route database (RTL and
+flow of f8c63c0, repair done, 295 hold buffers), so the cells are the same in
+every row: global route only, then hold by class at FF from the global
+routes, and for two of them the first detailed-route iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - layers and reserves
+     - global route
+     - hold at FF after it
+   * - flow of the tenth day
+     - signals M2 to M7, clocks M4 to M7; M2 0.20, M3 to M7 0.10
+     - overflow 164 (stage's own route); M2 demand 1,179,181
+     - 43 endpoints, -48.7 ps (``u_port0.taken`` from ``res0_ready``)
+   * - A
+     - signals M2 to M8, clocks M2 to M7; M2 0.45, M3 0.30, M4 to M8 0.10
+       set before the layers
+     - overflow 0, 20 min 46 s; M2 805,846; M8 332,790 of 3,560,819
+     - not read
+   * - B
+     - as A, with M8 0.65 set before the layers
+     - the same figures as A: the reserve set on M8 before it was a routing
+       layer was dropped, so A and B routed M8 as if it had no straps
+     -
+   * - C
+     - signals M2 to M8, clocks M2 to M7; M2 0.20, M3 to M7 0.10, M8 0.65
+       set after the layers
+     - overflow 0, 26 min 15 s; M8 78,529 of 1,027,850
+     - 1,934 endpoints, -142.8 ps
+   * - D
+     - as C, clocks M4 to M7 (the platform's)
+     - overflow 0, 24 min 8 s; M8 80,417; setup -75.7 ps on 267 endpoints
+     - 60 endpoints, -47.7 ps
+
+The clock layers explain the hold misses of A and C: with the clock nets
+allowed on M2 and M3, misses appeared from the partitions' outputs and the
+input ports into the spine's registers and between spine registers
+(1,506 endpoints in A's settings, -113.0 ps at a partition scan lockup,
+-89.5 ps into ``u_link.u_west_end``). Which clock arrivals moved was not
+read. The tenth day's M8 trial, clocks on M4 to M7 with M8's reserve
+dropped, had stopped on GRT-0183; D, with the reserve in force, did not.
+
+First detailed-route iteration, 14 threads for C, against the tenth day's
+run (a8e6c44 RTL, its own global route with 169 of overflow). A's ran on 4
+threads beside other work and was stopped at 30%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations at 20% / 30% / 60% / 80% of the workers
+     - at the end
+     - time
+   * - tenth day
+     - 19,546 / 20,701 / 36,503 / 45,316
+     - 60,914
+     - 52 min, 25.0 GB
+   * - A
+     - 28,259 / 29,358 / - / -
+     - stopped
+     - -
+   * - C
+     - 18,455 / 19,502 / 35,119 / 45,357
+     - 60,149 (M2 5,571 shorts and 8,091 keep-outs, M4 3,374 and 4,947; on
+       M8 880 shorts and 627 minimum steps); 31,349 um on M8
+     - 54 min 16 s, 27.5 GB
+
+M8 takes little (31 mm of 2.85 m) and the first iteration's violations stay
+where they were, on M2 to M4, so the spine's horizontal capacity is not what
+slows the route. Cell density does not explain it either: in 30 x 10 um
+windows of the placed database, no spine window holds more than 70% cell area,
+and most hold less than 30%; of the 705 windows of 10 x 10 um that hold cells,
+three hold more than 70% (84% at most) and 402 less than 10%. D's settings are
+now the flow's (``top_pre_global_route.tcl``), since they leave no overflow
+and no more hold misses than before; A's reserve on M2 and M3 is not, since
+its clock layers kept the stage's hold repair going past 45 minutes.
+
+C's run went on into a second iteration, since the router counts
+``-droute_end_iter 1`` from its first: 24,121 violations after it, in 62
+minutes (the tenth day's run: 22,304 in 84 minutes), 30.1 GB at peak. Its
+marker report (``drc_iter0.rpt`` of the scratch run, read by a scratch
+script) shows where the route struggles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers of 24,121
+   * - x = 300 to 600 um (the centre box spans 314 to 574 um)
+     - 22,024, of which 10,685 at x = 350 to 400 um
+   * - the spine's north 20 um (y = 178 to 198 um)
+     - 11,923
+   * - elsewhere in the spine, and outside it
+     - the rest; 315 outside the spine
+
+The markers name signal nets 41,615 times and the supply nets 3,175 times.
+In the placed database, the window x = 340 to 410 um, y = 175 to 199 um
+holds about 3,900 cells (730 um2, 43% of the window): 655 cells of the
+distributor's entries, 316 of its stream registers, 264 of the L2 link's, 325 input buffers of
+the ports, 937 placement buffers and 1,150 unnamed gates. The sample pins
+(896) enter at the north edge between x = 222.5 and 668.9 um, through the
+10 um channels between the north partitions, so the buses to the entries
+turn at the spine's north edge into this corner of the box. The crowding is
+local, where the sample buses meet the entries; neither the spine's overall
+capacity nor its average density sets the route's length. Spreading the
+entries and the ports' input buffers, or the sample pins, is the next step;
+none of it has been tried.
+
+A flow run with A's settings (``make top-route``, 11:18 UTC) ended its global
+route with no overflow and 2,958,120 um of wire, fixed 697 slew misses with
+357 buffers, and took setup from -240.9 ps to -105.6 ps (391 endpoints, the
+worst at ``u_port0.read_pointer`` from ``res0_ready``); its hold repair met
+1,933 endpoints, left the worst at -85.7 ps on ``u_link.u_east_end`` after
+910 passes, and was stopped.
+
+``make top-grt`` with D's settings (flow of f53265f, 8 threads, from the
+tenth day's trial tree-stage database, which ``build/flow/dsu_top`` now
+holds) passed in 4,560 s (``5_1_grt.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tenth day's trial (flow of f8c63c0)
+     - eleventh day (flow of f53265f)
+   * - overflow
+     - 164
+     - 0
+   * - wire
+     - 3,065,559 um
+     - 2,980,624 um (80,014 of demand on M8)
+   * - slew repair
+     - 1,042 misses, 766 buffers
+     - 864 misses, 555 buffers
+   * - setup repair (repair's figures)
+     - -289.3 ps to -111.2 ps, 245 endpoints
+     - -212.0 ps to -86.5 ps, 263 endpoints
+   * - worst setup in the stage's report
+     - -112.9 ps, slot lookup into ``u_stream0``
+     - -91.3 ps, ``smp0_data[183]`` into an entry's block register
+   * - hold after repair
+     - -49.3 ps on ``u_port0.taken``
+     - -27.5 ps on ``u_port1.taken`` (from ``res1_ready``)
+
+Detailed routing of it has not run yet.
+
 Tenth day
 ---------
 

@@ -102,8 +102,7 @@ and hold at -35.5 ps (`runs/top_route.rst`). Detailed routing then ran on 14
 threads: 60,914 violations after its first iteration (52 minutes) and 22,304
 after its second (84 minutes), where the partition needs six iterations to
 reach none; the landing stopped it. The top is therefore still not routed on
-the present RTL, and its routing time, set by the spine's crowded
-horizontal layers, is now the main obstacle. The flow now
+the present RTL, and its routing time is now the main obstacle. The flow now
 repairs the routed top by ECO, as it does the partition. Two fixes of the
 tree stage's worst class, the distributor entries' clock-gate enables fed
 from the sample valid pins, are in the flow and the RTL: every clock gate is
@@ -114,6 +113,30 @@ tree stage at -76.7 ps on 295 endpoints, with 392 hold buffers against
 1,370, and global route at 164 of overflow and -111.2 ps on 245 endpoints,
 now led by the slot lookup (`runs/top_clock_tree.rst`, `runs/top_route.rst`). The routed figures below are still those
 of the earlier RTL where the top is concerned.
+
+On the eleventh day, trials on the tenth day's repaired global-route database
+showed that the spine's horizontal capacity does not set the top's routing
+time. With M8 open to signals, global route ended with no overflow, but the
+first detailed-route iteration still had 60,149 violations in 54 minutes, on
+M2 to M4 as before, and M8 took 31 mm of the 2.85 m of wire. The markers after
+its second iteration (24,121) sit mostly in the centre box (22,024), 10,685 at
+x = 350 to 400 um and 11,923 in the spine's north 20 um, where the 896 sample
+pins' buses, entering through the north channels, meet the distributor's
+entries; the spine's average density is low (`runs/top_route.rst`). The flow
+now opens M8 to signals, with the reserve that its 2 um straps call for and
+the clock nets kept on M4 to M7; the clock on M2 and M3, or a reserve set
+before M8 was a routing layer, had put about 1,900 endpoints into hold misses
+or routed M8 as if it had no straps. Its global route of the present
+tree-stage database passed with no overflow, setup at -86.5 ps on 263
+endpoints after repair and hold at -27.5 ps; its detailed route has not run. A
+placement trial found the slot lookup's first gates left 230 um west of the
+distributor, behind a tree of placement buffers; taking a unit's reading logic
+at any depth cleared the distributor's entry and stream classes (TNS -31.9 ns
+against -65.6 ns at placement, `runs/top_place.rst`), but it is not in the
+flow yet, so that the present global route stands. A trial of more M2 and M3
+reserve at the partition cut its first detailed-route iteration by 5% in time
+and a fifth in violations (`runs/partition_route.rst`); the partition's flow
+is unchanged.
 
 RTL: the present RTL (`rtl/`) replaces the frozen RTL of 7afbc1e. Its reasons
 are the routed setup reports of the third day's top and the fourth day's
@@ -132,8 +155,8 @@ table. Layout figures without a day come from the routed databases of RTL
 | sample-to-mask latency | at most 17 cycles | 17 with the result stage (outer partitions, block reaching P0 on an odd cycle; 16 on an even one, inner 14 and 15); 16 on the pin-register RTL; 13 on 7afbc1e | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +4.2 ps in func, capture and mbist, SIGNOFF PASS (`runs/partition_input_path.rst`); sixth day: -0.6 ps on 1 of 18,042 endpoints (func, capture, mbist; sign-off `--only` timing and layout checks, without the routed repair), +10.1 ps at global route; fifth day, the flow's extracted figure before the routed repair -84.3 ps (input paths through hold cells of the 20 ps margin at global route); fourth day: -58.5 ps (func, capture, mbist; 767 endpoints, `blk1_valid` push select); second day: +3.0 ps | `runs/partition_route.rst`, `runs/signoff.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | pin registers, seventh day with the routed repair: +6.8 ps at FF; sixth day: passes in every mode at both corners (without the routed repair); fourth day: passes in every mode at every corner (routed ECO in the flow); second day: -9.3 ps at FF | `runs/partition_route.rst`, `runs/signoff.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -76.7 ps after repair (tenth day, trial with local gate copies and entry loads), -94.6 ps (ninth day, boxes of 76e1b3a, RTL a8e6c44), -111.5 ps after the repair at global route (tenth day, RTL a8e6c44) | `runs/signoff.rst`, `runs/top_clock_tree.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF; present RTL, tree stage: -59.7 ps left by the stage's repair on `u_port0.taken` after 392 buffers (tenth day, trial), -67.7 ps on `u_port1.taken` after 1,370 (ninth day); -35.5 ps after the repair at global route (tenth day, RTL a8e6c44) | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (routed, RTL 7afbc1e); present RTL not routed: tree stage -76.7 ps after repair (tenth day, trial with local gate copies and entry loads), -94.6 ps (ninth day, boxes of 76e1b3a, RTL a8e6c44), -111.5 ps after the repair at global route (tenth day, RTL a8e6c44), -86.5 ps on 263 endpoints after the repair at global route (eleventh day, flow f53265f) | `runs/signoff.rst`, `runs/top_clock_tree.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func; shift -141.7 ps at SS and -183.2 ps at FF; present RTL, tree stage: -59.7 ps left by the stage's repair on `u_port0.taken` after 392 buffers (tenth day, trial), -67.7 ps on `u_port1.taken` after 1,370 (ninth day); -35.5 ps after the repair at global route (tenth day, RTL a8e6c44), -27.5 ps on `u_port1.taken` after it (eleventh day, flow f53265f) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF | `runs/own_checks.rst` |
 | partition utilization | 54% | pin registers: 56% after the tree, 57% after repair at global route with a 10 ps hold margin (12,330 um2, sixth day), 60% with 20 ps (12,982 um2, fifth day); fourth day: 53% after the tree before hold repair, 57% routed in 209.6 x 105.8 um; second day: 57.0% routed in 204 x 103 um | `runs/partition_route.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
