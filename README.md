@@ -185,7 +185,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,387 s in a clean clone on this machine beside two flow runs (tenth day, before the entry-load RTL), against 1,629 s before the two early checks were split and the jobs shared 5 to 9 |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,088 s in a clean clone by `.ci/run` on this machine with no other run beside it (eleventh day, f1d3d9b), 1,387 s beside two flow runs (tenth day, before the entry-load RTL), against 1,629 s before the two early checks were split and the jobs shared 5 to 9 |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
