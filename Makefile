@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+, := ,
 
 include flow/flow.mk
 include model/model.mk
@@ -64,25 +65,43 @@ test-parts: function-signoff xcheck ci-partition-place early-partition early-top
 # Both levels to GDS, the partition's run first (the top's levels check reads
 # it), the scan-shift IR variant of the top, the own scripts on the routed
 # netlists, and last the hand-off views. A level that fails does not stop the
-# others.
-.PHONY: signoff signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks
-signoff: signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks
-	$(MAKE) --no-print-directory handoff
+# others: each run leaves its exit status in build/signoff/status, and the
+# verdict at the end fails on any status that is not 0, or missing.
+signoff_runs := partition partition-shift top top-shift own-checks
+signoff_status := build/signoff/status
+# $(call record,NAME,COMMAND)
+record = mkdir -p $(signoff_status) && { $(2); echo $$? > $(signoff_status)/$(1); }
+
+.PHONY: signoff signoff-levels signoff-verdict signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks
+signoff:
+	rm -rf $(signoff_status)
+	$(MAKE) --no-print-directory signoff-levels; levels=$$?; \
+	$(MAKE) --no-print-directory handoff; handoff=$$?; \
+	$(MAKE) --no-print-directory signoff-verdict && test $$levels -eq 0 -a $$handoff -eq 0
+
+signoff-levels: signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks
+
+signoff-verdict:
+	@status=0; for run in $(signoff_runs); do \
+	  result=$$(cat $(signoff_status)/$$run 2>/dev/null || echo missing); \
+	  echo "signoff $$run: exit $$result"; \
+	  test "$$result" = 0 || status=1; \
+	done; exit $$status
 
 signoff-partition: partition-abstract
-	-$(SIGNOFF) run signoff/dsu_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition
+	$(call record,partition,$(SIGNOFF) run signoff/dsu_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition)
 
 signoff-partition-shift: partition-abstract
-	-$(SIGNOFF) run signoff/dsu_partition_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition-shift
+	$(call record,partition-shift,$(SIGNOFF) run signoff/dsu_partition_shift.toml --only power$(,)ir -j $(SIGNOFF_CORES) --out build/signoff/dsu_partition-shift)
 
 signoff-top: top-final signoff-partition
-	-$(SIGNOFF) run signoff/dsu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dsu_top
+	$(call record,top,$(SIGNOFF) run signoff/dsu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dsu_top)
 
 signoff-top-shift: top-final
-	-$(SIGNOFF) run signoff/dsu_top_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/dsu_top-shift
+	$(call record,top-shift,$(SIGNOFF) run signoff/dsu_top_shift.toml --only power$(,)ir -j $(SIGNOFF_CORES) --out build/signoff/dsu_top-shift)
 
 own-checks: top-final
-	-$(MAKE) --no-print-directory scan-shift mbist-netlist flat-sta level-checks NETLIST_STAGE=6_final
+	$(call record,own-checks,$(MAKE) --no-print-directory scan-shift mbist-netlist flat-sta level-checks NETLIST_STAGE=6_final)
 
 # BUMPS
 # The top's IR feed points, generated from its floorplan database.

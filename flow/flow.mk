@@ -102,7 +102,7 @@ top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flo
 # stopped the stage after 78 minutes. Antennas are judged at sign-off.
 top_route_settings := SLEW_MARGIN=15 TNS_END_PERCENT=10 SKIP_LAST_GASP=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
 top_grt_hook := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/top_pre_global_route.tcl)
-top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl flow/scripts/allow_congestion.tcl flow/scripts/layer_rc.tcl,$(top_cts_key)$(top_route_settings))
+top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl flow/scripts/allow_congestion.tcl,$(top_cts_key)$(top_route_settings))
 # The top's detailed routing runs on 14 threads: on 8 it took 107 minutes on
 # the third day, and nothing else runs beside it in the top's part of the flow.
 # Its thread count is part of its key, so that it repeats.
@@ -300,8 +300,9 @@ check-floorplan: check-floorplan-partition check-floorplan-top
 check-floorplan-partition: ci-partition-place
 	$(call check_floorplan,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),check_floorplan) CHECK_DATABASE=3_3_place_gp.odb
 
-check-floorplan-top: top-place
-	$(call check_floorplan,dsu_top,$(TOP_CONFIG),$(TOP_RTL),check_floorplan)
+# The top is checked on its global route, whose hook sets the routing layers.
+check-floorplan-top: top-grt
+	$(call check_floorplan,dsu_top,$(TOP_CONFIG),$(TOP_RTL),check_floorplan) CHECK_DATABASE=5_1_grt.odb
 
 # A configuration that puts the partition's data pins on the south edge. The
 # check must fail on it.

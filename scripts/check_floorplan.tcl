@@ -152,6 +152,17 @@ dict for {name value} [dict get $targets $level] {
     expect {[setting $name] eq $value} "setting $name is '[setting $name]', the target is '$value'"
 }
 
+# ROUTING LAYERS
+# The database keeps the signal layers that the router was last given, so a
+# hook that widens them after the floorplan shows here on the routed stages.
+set tech [ord::get_db_tech]
+foreach {name level_of} {MIN_ROUTING_LAYER getMinRoutingLayer MAX_ROUTING_LAYER getMaxRoutingLayer} {
+    set layer [$tech findRoutingLayer [$block $level_of]]
+    set used [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+    set target [dict get $targets $level $name]
+    expect {$used eq $target} "$name in the database is $used, the target is $target"
+}
+
 # OUTLINE AND UTILIZATION
 set width [microns [$die dx]]
 set height [microns [$die dy]]
