@@ -17,27 +17,24 @@ and "Top, third day"). The hand-off views were written from those two routed
 databases by ``make handoff``; its manifest names the run and commit of each
 file.
 
-Design changes in progress
---------------------------
+Present design and the runs
+---------------------------
 
-The design is being changed after these runs, so several figures here will
-move. Two spine stage units, ``u_stage_west`` and ``u_stage_east``, add one
-register stage per spine half on every bus to the outer partitions
-(``u_part0``, ``u_part4``, ``u_part3`` and ``u_part7``). We expect:
+The present design has two spine stage units, ``u_stage_west`` and
+``u_stage_east``, which add one register stage per spine half on every bus to
+the outer partitions (``u_part0``, ``u_part4``, ``u_part3`` and ``u_part7``).
+The sample-to-mask latency through each partition is given in the
+specification (section "Latency"). The runs named above were made before the
+stage units, so their figures differ from the present design's in these ways:
 
-- sample-to-mask latency of 15 or 16 cycles through an outer partition and 13
-  or 14 through an inner one, against 13 everywhere in the runs named here (the
-  interface allows 17)
-- a deeper input queue in each partition and a deeper collector buffer per
-  partition at the top, against four entries each in these runs (the
-  specification, section "Top units", gives the new depth)
-- longer top scan chains, since the stage flops join them, and new chain
-  lengths in the chain map
-- new cell counts, clock insertion delays, port timing, power and IR figures,
-  and possibly a new outline
+- each partition's input queue and the collector's buffer per partition hold
+  four entries in those runs (the specification, section "Top units", gives the
+  present depth)
+- the top scan chains are shorter, since the stage flops are not in them
+- cell counts, clock insertion delays, port timing, power and IR figures, and
+  possibly the outline, will change when the present design is routed
 
-Figures marked "changes" in the tables below come from the named earlier runs
-and will be replaced when the changed design is routed.
+Figures marked "changes" in the tables below come from the named earlier runs.
 
 Outline and pins
 ----------------

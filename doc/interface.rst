@@ -51,7 +51,7 @@ Sample inputs
      - description
    * - ``smpN_valid``
      - in
-     - block on ``smpN_data`` (N = 0, 1)
+     - block on ``smpN_data`` (N = 0, 1); valid and data hold until the block is taken
    * - ``smpN_ready``
      - out
      - registered; a block is taken on an edge where valid and ready are both high
@@ -109,7 +109,7 @@ Result outputs
      - description
    * - ``resN_valid``
      - out
-     - result on ``resN_data``, driven from a register
+     - result on ``resN_data``, driven from a register; held with ``resN_data`` until the result is taken
    * - ``resN_ready``
      - in
      - taken on an edge where valid and ready are both high; goes straight into a register
@@ -332,7 +332,7 @@ AHB-Lite registers
      - ``STATUS``
      - R
      - hclk
-     - [0] core in reset; [1] flush in progress; [2] core idle
+     - [0] core in reset (0 during the tag walk that follows); [1] flush in progress; [2] core idle, as for a BIST request but whatever ``CTRL.enable``
    * - 0x010
      - ``STAGE_DEPTH``
      - RW
@@ -389,10 +389,14 @@ the cycle after the address phase with no wait state. A core-side access crosses
 to ``clk`` with one four-phase handshake that carries address and data, and
 ``ahb_hreadyout`` stays low until it completes. While the core is in reset, or
 while a core reset starts during the handshake, a core-side access ends with
-ERROR. Unmapped offsets end with ERROR. Reserved bits read as zero. Writes of
-read-only registers are ignored. ``CTRL.enable`` and the slots are cleared by a
+ERROR. Core-side accesses during the tag walk complete normally. Unmapped
+offsets end with ERROR, and an access that ends with ERROR has no effect.
+Reserved bits read as zero, and a read of ``COMMIT`` returns 0. Writes of
+read-only registers end with OKAY and are ignored. ``CTRL.enable`` and the slots are cleared by a
 core reset, and the staging registers by ``hresetn``. ``STATUS[1]`` and ``STATUS[2]`` are synchronized copies of the core's
-flags, two ``hclk`` cycles late.
+flags, two ``hclk`` cycles late. A transfer whose address phase falls in the
+two ``hclk`` edges after ``hresetn`` rises is held with wait states and
+completes, with its effect, once the block is out of reset.
 
 A ``COMMIT`` whose handshake is still running when ``hresetn`` is asserted is
 either applied whole or not at all. After ``hresetn`` ends, the block waits for
@@ -579,9 +583,10 @@ high, at least 1 and at most 15 request credits and at least 5 and at most 31
 evict-beat credits outstanding. With fewer than 5 evict-beat credits the spill of
 a raw tile could never start. The unit
 sends a request only with a request credit, and starts an evict-channel message
-only with credits for all its beats. The beats of one message are sent in order
-and no other message starts on the channel before its last beat. The unit always
-accepts fill beats. A fill whose tile matches no outstanding miss of the
+only with credits for all its beats. The beats of one message are sent in order,
+with idle cycles between them allowed, and no other message starts on the
+channel before its last beat. The unit always accepts fill beats, with or
+without idle cycles between the beats of a fill. A fill whose tile matches no outstanding miss of the
 partition ``tile[2:0]`` is dropped.
 
 Ordering across channels. L2 and the depth cache must apply messages in the order
@@ -636,7 +641,9 @@ are 128 bits, with sample i of the quadrant in bits [8i+7:8i].
      - 1, or 3 for a raw tile
      - as evict
 
-An evict message is sent only for a dirty tile owned here. A spill carries the
+An evict message is sent only for a dirty tile owned here. A tile becomes
+dirty when a block applies a stencil operation other than keep, with a nonzero
+write mask, to a covered sample, even if no value changes. A spill carries the
 tile's stencil state after the block that made it non-planar, that block's
 quadrant, depths and depth write mask (covered samples that passed both tests),
 and the old plane. In the tag word of a fill the dirty bit and the raw slot are
@@ -650,8 +657,8 @@ Control
 -------
 
 ``CTRL.flush`` writes back every dirty tile in every partition and invalidates
-every tile. Blocks accepted during a flush are processed after it, in order, and
-miss. Blocks and flush may meet on one tile: the flush acts between two blocks,
+every tile. Blocks accepted during a flush are processed after their partition's part of
+it, in order, and miss. Blocks and flush may meet on one tile: the flush acts between two blocks,
 and the result of either order is the same tile state.
 
 ``CTRL.enable`` clear stops acceptance at the inputs. Blocks already accepted
