@@ -423,6 +423,12 @@ Test-Logic-Reset state both load ``IDCODE`` and return the scan configuration
 to parallel. Every register shifts least significant bit first, from
 ``tap_tdi`` toward ``tap_tdo``.
 
+The instruction loads on the falling edge of ``tck`` in Update-IR, and the
+Update-DR actions in the table below take effect on the falling edge of ``tck``
+in Update-DR. A BIST request therefore needs no further ``tck`` edge. The
+March controller starts the run, or refuses it, on the third ``clk`` edge after
+that falling edge.
+
 .. list-table::
    :header-rows: 1
 

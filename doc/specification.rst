@@ -1067,7 +1067,12 @@ The instruction table and the data registers are given in the interface
 document (section "TAP"). ``tap_tdo`` comes from a register on the falling edge
 of ``tck``.
 
-- The BIST request crosses to ``clk`` through a two-stage synchronizer.
+- The instruction register, the scan configuration and the BIST request are
+  flops on the falling edge of ``tck``, loaded in Update-IR or Update-DR.
+- The BIST request crosses to ``clk`` through a two-stage synchronizer, and the
+  acknowledge returns through another on ``tck``. A request made just before
+  ``tck`` stops is taken while ``tck`` is stopped, and the handshake completes
+  once ``tck`` runs again.
 - ``MBIST_STATUS`` captures all 36 status bits through two-stage synchronizers
   on ``tck``. ``pass`` and the fail map change only during a run and are final
   one cycle before ``done`` rises, so once ``done`` is seen on ``tck`` the other

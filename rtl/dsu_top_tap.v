@@ -81,27 +81,43 @@ module dsu_top_tap (
   // These flops reset from tap_trst_n directly, because the TAP must reset with tck stopped.
   reg [3:0] instruction;
   reg [3:0] instruction_shift;
-  reg       bist_pending;
+  reg       bist_pending;        // asked while the last handshake is still closing
   reg [35:0] data_shift;
+  wire      bist_asked;
 
   always @(posedge tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       state <= TEST_LOGIC_RESET;
-      instruction <= IDCODE;
       instruction_shift <= IDCODE;
+    end else begin
+      state <= state_next;
+
+      if (state == CAPTURE_IR) begin
+        instruction_shift <= 4'b0001;
+      end else if (state == SHIFT_IR) begin
+        instruction_shift <= {tap_tdi, instruction_shift[3:1]};
+      end
+    end
+  end
+
+  // UPDATE
+  // The parallel outputs load on the falling edge of tck in Update-IR and Update-DR, as IEEE 1149.1
+  // requires. tck may stop in Run-Test/Idle right after the scan, so the request must not wait for
+  // another edge.
+  assign bist_asked = (state == UPDATE_DR) & (instruction == MBIST_START) & data_shift[0];
+
+  always @(negedge tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      instruction <= IDCODE;
       scan_config <= 1'b0;
       bist_pending <= 1'b0;
       bist_request <= 1'b0;
     end else begin
-      state <= state_next;
-
       case (state)
         TEST_LOGIC_RESET: begin
           instruction <= IDCODE;
           scan_config <= 1'b0;
         end
-        CAPTURE_IR: instruction_shift <= 4'b0001;
-        SHIFT_IR: instruction_shift <= {tap_tdi, instruction_shift[3:1]};
         UPDATE_IR: instruction <= instruction_shift;
         UPDATE_DR: begin
           if (instruction == SCAN_CONFIG) begin
@@ -111,18 +127,15 @@ module dsu_top_tap (
         default: ;
       endcase
 
-      if (bist_request) begin
+      // Four-phase handshake
+      if (!bist_request && !acknowledge_seen) begin
+        bist_request <= bist_pending | bist_asked;
+        bist_pending <= 1'b0;
+      end else begin
         if (acknowledge_seen) begin
           bist_request <= 1'b0;
         end
-      end else if (bist_pending && !acknowledge_seen) begin
-        bist_request <= 1'b1;
-      end
-
-      if (state == UPDATE_DR && instruction == MBIST_START && data_shift[0]) begin
-        bist_pending <= 1'b1;
-      end else if (!bist_request && !acknowledge_seen) begin
-        bist_pending <= 1'b0;
+        bist_pending <= bist_pending | bist_asked;
       end
     end
   end
