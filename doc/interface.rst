@@ -597,9 +597,11 @@ evict-channel message of that partition has left the pins, so a request can neve
 overtake the eviction, spill or forward of the same tile.
 
 A core reset drops ``l2_link_active`` on the third ``clk`` edge after ``rst_n``
-falls at the pin. L2 then drops a message that it has only
-partly received and every request not yet answered, stops sending fills and
-returns no credits until ``l2_link_active`` rises again. The tile state held in
+falls at the pin. ``l2_req_valid``, ``l2_evict_valid``, ``smpN_ready`` and
+``resN_valid`` fall on that edge at the latest, so the ports take transfers up
+to that edge and none after it while the reset lasts. L2 then drops a message
+that it has only partly received and every request not yet answered, stops
+sending fills and returns no credits until ``l2_link_active`` rises again. The tile state held in
 the unit is lost, dirty tiles included.
 
 Messages

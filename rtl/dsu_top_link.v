@@ -225,6 +225,9 @@ module dsu_top_link (
     end
   end
 
+  // PORT VALIDS
+  // The link's own reset acts two edges after l2_link_active falls, so the valids at the pins are cleared
+  // from the synchronized pin as well and fall with it.
   always @(posedge clk) begin
     l2_link_active <= seen_n & rst_n & parts_ready;
   end
@@ -271,15 +274,15 @@ module dsu_top_link (
       west_end_last <= west_last;
       east_end_valid <= east_valid;
       east_end_last <= east_last;
-      l2_evict_valid <= west_end_valid | east_end_valid;
-      l2_evict_last <= chain_last;
+      l2_evict_valid <= seen_n & (west_end_valid | east_end_valid);
+      l2_evict_last <= seen_n & chain_last;
 
       request_seen <= req_valid;
       evict_seen <= evict_req;
       request_credit_pulse <= l2_req_credit;
       evict_credit_pulse <= l2_evict_credit;
 
-      l2_req_valid <= request_go;
+      l2_req_valid <= seen_n & request_go;
       if (request_go) begin
         l2_req_tile <= pick_tile;
         request_last <= request_index;
