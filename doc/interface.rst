@@ -493,9 +493,10 @@ that falling edge.
      - ``fail_map``
      - bit 4p + m is set when macro m of partition p failed (m: 0 tag RAM, 1 mask/plane RAM, 2 raw bank 0, 3 raw bank 1)
 
-``pass`` and the fail map change only during a run and are final one cycle
-before ``done`` rises, so every status bit is stable in the capture that first
-shows ``done``.
+A run clears ``done``, ``pass`` and the fail map and sets ``busy`` on the edge
+that starts it. At its end, ``busy``, ``pass`` and the fail map take their final
+values one ``clk`` cycle before ``done`` rises, so every status bit is stable in
+the capture that first shows ``done``.
 
 Sequences start and end in Run-Test/Idle. An instruction scan is TMS 1, 1, 0,
 0, then the four code bits with TMS high on the last, then TMS 1 and 0. A data

@@ -1074,9 +1074,8 @@ of ``tck``.
   ``tck`` stops is taken while ``tck`` is stopped, and the handshake completes
   once ``tck`` runs again.
 - ``MBIST_STATUS`` captures all 36 status bits through two-stage synchronizers
-  on ``tck``. ``pass`` and the fail map change only during a run and are final
-  one cycle before ``done`` rises, so once ``done`` is seen on ``tck`` the other
-  bits are stable.
+  on ``tck``. The other bits settle before ``done`` rises (interface, section
+  "TAP"), so once ``done`` is seen on ``tck`` they are stable.
 - ``SCAN_CONFIG`` drives the scan configuration muxes directly. It is static
   while the chains shift.
 

@@ -61,6 +61,7 @@ module dsu_top_mbist (
   reg         done;
   reg         pass;
   reg         refused;
+  reg         status_busy;
   wire        single;          // element with one operation
   wire        descending;
   wire        last_operation;
@@ -95,6 +96,7 @@ module dsu_top_mbist (
       done <= 1'b0;
       pass <= 1'b0;
       refused <= 1'b0;
+      status_busy <= 1'b0;
     end else begin
       fail_seen <= fail;
 
@@ -109,6 +111,7 @@ module dsu_top_mbist (
             done <= 1'b0;
             pass <= 1'b0;
             fail_map <= 32'd0;
+            status_busy <= 1'b1;
           end
         end
 
@@ -134,18 +137,21 @@ module dsu_top_mbist (
           end
         end
 
+        // The TAP synchronizes each status bit on its own, so every other bit settles a cycle before done
+        // rises, and the capture that first shows done holds the final status.
         STATE_DRAIN: begin
           drain <= drain - 5'd1;
           if (drain == 5'd1) begin
             state <= STATE_FINISH;
             fail_map <= fail_seen;
+            pass <= fail_seen == 32'd0;
+            status_busy <= 1'b0;
           end
         end
 
         default: begin
           state <= STATE_IDLE;
           done <= 1'b1;
-          pass <= fail_map == 32'd0;
         end
       endcase
     end
@@ -154,14 +160,6 @@ module dsu_top_mbist (
   assign busy = state != STATE_IDLE;
 
   // STATUS
-  // The TAP synchronizes each status bit on its own, so busy leaves from a
-  // register rather than from a decode of the state.
-  reg status_busy;
-
-  always @(posedge clk) begin
-    status_busy <= busy;
-  end
-
   assign status = {fail_map, status_busy, refused, pass, done};
 
   // COMMAND BUS

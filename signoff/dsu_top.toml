@@ -83,7 +83,7 @@ reason = "core status bits for the STATUS register, each a register synchronized
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.pass", "u_mbist.refused", "u_mbist.status_busy", "u_mbist.fail_map"]
-reason = "BIST status for MBIST_STATUS, each bit a register synchronized into tck on its own; the fail map is sticky and changes only while busy is high"
+reason = "BIST status for MBIST_STATUS, each bit a register synchronized into tck on its own; status_busy, pass and fail_map take their final values one clk cycle before done rises and hold while done is high, and every wire is bound to one core period, so a tck edge that samples done high samples the others already final and the capture that first shows done is whole"
 
 [[crossing]]
 scheme = "other"
