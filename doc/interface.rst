@@ -660,7 +660,11 @@ Control
 
 ``CTRL.flush`` writes back every dirty tile in every partition and invalidates
 every tile. Blocks accepted during a flush are processed after it, in order, and
-miss. Blocks and flush may meet on one tile: the flush acts between two blocks,
+miss. A write of 1 to ``CTRL.flush`` while a flush runs is kept. Once the
+running flush has ended, another whole flush starts, and ``CTRL.flush`` reads 1
+until that one has ended too, so every tile that was dirty at the write has been
+written back. Several such writes during one flush start one more flush between
+them. Blocks and flush may meet on one tile: the flush acts between two blocks,
 and the result of either order is the same tile state.
 
 ``CTRL.enable`` clear stops acceptance at the inputs. Blocks already accepted

@@ -112,6 +112,10 @@ module dsu_top_control (
   reg        enable;
   reg  [3:0] flush_guard;      // covers the trip to the partitions and back, through the spine stages
   reg  [1:0] enable_history;   // enable one and two cycles back
+  reg        flush_again;      // flush written while one runs
+  wire       flush_request;
+  wire       flush_finished;
+  wire       flush_begin;
   wire [31:0] blocks;
   wire [31:0] results;
   wire [31:0] misses;
@@ -122,6 +126,12 @@ module dsu_top_control (
   assign commit_valid = start & rst_n & request_write & (request_offset == OFFSET_COMMIT);
   assign commit_slot = request_data[2:0];
   assign commit_state = request_state;
+
+  // A flush written while one runs gets a whole pass of its own once the current one has finished, since a
+  // partition part way through its pass would miss tiles made dirty behind its index.
+  assign flush_request = write_ctrl & request_data[1];
+  assign flush_finished = flush_active & (flush_guard == 4'd0) & (flush_busy_seen == 8'd0) & ~evict_pending;
+  assign flush_begin = (flush_request | flush_again) & (~flush_active | flush_finished);
 
   always @* begin
     case (request_offset)
@@ -139,6 +149,7 @@ module dsu_top_control (
       enable <= 1'b0;
       flush_start <= 1'b0;
       flush_active <= 1'b0;
+      flush_again <= 1'b0;
       flush_guard <= 4'd0;
       open <= 1'b0;
       core_idle <= 1'b0;
@@ -150,14 +161,14 @@ module dsu_top_control (
         enable <= request_data[0];
       end
 
-      flush_start <= write_ctrl & request_data[1] & ~flush_active;
-      if (write_ctrl & request_data[1] & ~flush_active) begin
-        flush_active <= 1'b1;
+      // FLUSH
+      flush_start <= flush_begin;
+      flush_again <= (flush_again | flush_request) & ~flush_begin;
+      flush_active <= flush_begin | (flush_active & ~flush_finished);
+      if (flush_begin) begin
         flush_guard <= 4'd9;
       end else if (flush_guard != 4'd0) begin
         flush_guard <= flush_guard - 4'd1;
-      end else if ((flush_busy_seen == 8'd0) & ~evict_pending) begin
-        flush_active <= 1'b0;
       end
 
       open <= enable & parts_ready & ~bist_busy;
