@@ -450,9 +450,17 @@ The core is idle only when the distributor's credit counters are back at five,
 the collector's result credit counters are back at four, and the stages hold no
 block, result, credit pulse, fill beat, request or grant.
 A block that has left a stage for a partition's pin register is then still
-counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule. ``CTRL.flush``
-reads 0 only when the partitions' ``flush_busy`` copies have dropped and the
-link has no evict message granted or waiting.
+counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule.
+
+``CTRL.flush`` reads 0 only when the partitions' ``flush_busy`` copies have
+dropped and every evict message that the link granted to a partition before
+that partition's copy dropped has left the pins. A partition's write-backs are
+all granted before its ``flush_busy`` drops. The link counts for each partition
+the messages granted and not yet out of the pins, keeps that count as owed while
+the partition's flush runs, and then lowers the owed count on each last beat of
+the partition. Later forwards and spills therefore never hold the flush. With
+the copies already low, the flag falls on the ``clk`` edge after the one on
+which the last owed beat leaves the pins.
 
 Latency
 -------

@@ -121,7 +121,8 @@ module dsu_top (
   wire        collector_empty;
   wire        link_empty;
   wire [1:0]  stage_empty;
-  wire        evict_pending;
+  wire [7:0]  flush_tracking;
+  wire        flush_owed;
   wire        bist_allowed;
   wire        bist_busy;
   wire        commit_valid;
@@ -208,7 +209,8 @@ module dsu_top (
     .fill_last       (fill_last),
     .fill_data       (fill_data),
     .empty           (link_empty),
-    .evict_pending   (evict_pending)
+    .flush_tracking  (flush_tracking),
+    .flush_owed      (flush_owed)
   );
 
   // REGISTER BLOCK
@@ -277,8 +279,9 @@ module dsu_top (
     .collector_empty   (collector_empty),
     .link_empty        (link_empty),
     .stage_empty       (stage_empty),
-    .evict_pending     (evict_pending),
+    .flush_owed        (flush_owed),
     .flush_start       (flush_start),
+    .flush_tracking    (flush_tracking),
     .flush_busy        (flush_busy),
     .idle              (idle),
     .ready             (ready),

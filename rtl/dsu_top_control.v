@@ -30,9 +30,10 @@ module dsu_top_control (
   input  wire        collector_empty,
   input  wire        link_empty,
   input  wire [1:0]  stage_empty,      // west and east spine stages
-  input  wire        evict_pending,    // an evict message granted or waiting at the link
+  input  wire        flush_owed,       // an evict message granted before its partition's flush ended, still on its way out
 
   output reg         flush_start,
+  output reg  [7:0]  flush_tracking,   // partition's part of the flush not yet seen to end
   input  wire [7:0]  flush_busy,
   input  wire [7:0]  idle,
   input  wire [7:0]  ready,
@@ -130,7 +131,7 @@ module dsu_top_control (
   // A flush written while one runs gets a whole pass of its own once the current one has finished, since a
   // partition part way through its pass would miss tiles made dirty behind its index.
   assign flush_request = write_ctrl & request_data[1];
-  assign flush_finished = flush_active & (flush_guard == 4'd0) & (flush_busy_seen == 8'd0) & ~evict_pending;
+  assign flush_finished = flush_active & (flush_guard == 4'd0) & (flush_busy_seen == 8'd0) & ~flush_owed;
   assign flush_begin = (flush_request | flush_again) & (~flush_active | flush_finished);
 
   always @* begin
@@ -150,6 +151,7 @@ module dsu_top_control (
       flush_start <= 1'b0;
       flush_active <= 1'b0;
       flush_again <= 1'b0;
+      flush_tracking <= 8'd0;
       flush_guard <= 4'd0;
       open <= 1'b0;
       core_idle <= 1'b0;
@@ -169,6 +171,14 @@ module dsu_top_control (
         flush_guard <= 4'd9;
       end else if (flush_guard != 4'd0) begin
         flush_guard <= flush_guard - 4'd1;
+      end
+
+      // A partition's write-backs are all granted before its flush_busy drops. The link counts what was granted
+      // up to then, and later messages of the partition never hold the flush.
+      if (flush_begin) begin
+        flush_tracking <= 8'hFF;
+      end else if (flush_guard == 4'd0) begin
+        flush_tracking <= flush_tracking & flush_busy_seen;
       end
 
       open <= enable & parts_ready & ~bist_busy;

@@ -37,7 +37,8 @@ module dsu_top_link (
   output wire [255:0] fill_data,
 
   output reg          empty,
-  output wire         evict_pending    // a message granted, or a request seen and not yet granted
+  input  wire [7:0]   flush_tracking,  // partition's part of the flush not yet seen to end
+  output wire         flush_owed       // a message granted before its partition's flush ended, not yet out of the pins
 );
 
   integer p;
@@ -225,6 +226,35 @@ module dsu_top_link (
     end
   end
 
+  // FLUSH WRITE-BACKS
+  // Messages of one partition leave the pins in grant order, so once its flush has ended the count of those
+  // granted before the end only falls, one for each tail of the partition. A partition can have two
+  // outstanding: one in its tail cycle and one granted on the edge of that message's last beat. The grant
+  // register is counted rather than the pick, which is a long path, since no tail can follow within a cycle.
+  reg  [15:0] outstanding;       // granted, last beat not yet out of the pins, two bits a partition
+  reg  [15:0] owed;
+  reg  [15:0] outstanding_next;
+  reg  [15:0] owed_next;
+  reg  [1:0]  granted;
+  reg  [1:0]  retired;
+
+  always @* begin
+    for (p = 0; p < 8; p = p + 1) begin
+      granted = {1'b0, evict_grant[p]};
+      retired = {1'b0, tail_pending & (tail_owner == p[2:0])};
+      outstanding_next[p*2 +: 2] = outstanding[p*2 +: 2] + granted - retired;
+      if (flush_tracking[p]) begin
+        owed_next[p*2 +: 2] = outstanding_next[p*2 +: 2];
+      end else if (owed[p*2 +: 2] != 2'd0) begin
+        owed_next[p*2 +: 2] = owed[p*2 +: 2] - retired;
+      end else begin
+        owed_next[p*2 +: 2] = 2'd0;
+      end
+    end
+  end
+
+  assign flush_owed = |owed;
+
   // PORT VALIDS
   // The link's own reset acts two edges after l2_link_active falls, so the valids at the pins are cleared
   // from the synchronized pin as well and fall with it.
@@ -264,6 +294,8 @@ module dsu_top_link (
       tail_owner <= 3'd0;
       evict_stale <= 8'd0;
       empty <= 1'b0;
+      outstanding <= 16'd0;
+      owed <= 16'd0;
     end else begin
       fill_pin_valid <= l2_fill_valid;
       fill_pin_last <= l2_fill_last;
@@ -307,13 +339,13 @@ module dsu_top_link (
       end
 
       evict_open <= open_next;
+      outstanding <= outstanding_next;
+      owed <= owed_next;
       evict_stale <= (evict_stale & evict_seen) | (evict_go ? evict_pick : 8'd0);
 
       empty <= ~|request_seen & ~|request_taken & ~l2_req_valid & ~|evict_seen & ~|evict_open & ~evict_busy
              & ~fill_pin_valid & ~fill_valid & ~west_end_valid & ~east_end_valid & ~l2_evict_valid;
     end
   end
-
-  assign evict_pending = |evict_seen | |evict_open;
 
 endmodule
