@@ -427,6 +427,12 @@ Test-Logic-Reset state both load ``IDCODE`` and return the scan configuration
 to parallel. Every register shifts least significant bit first, from
 ``tap_tdi`` toward ``tap_tdo``.
 
+The instruction loads on the falling edge of ``tck`` in Update-IR, and the
+Update-DR actions in the table below take effect on the falling edge of ``tck``
+in Update-DR. A BIST request therefore needs no further ``tck`` edge. The
+March controller starts the run, or refuses it, on the third ``clk`` edge after
+that falling edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -491,9 +497,10 @@ to parallel. Every register shifts least significant bit first, from
      - ``fail_map``
      - bit 4p + m is set when macro m of partition p failed (m: 0 tag RAM, 1 mask/plane RAM, 2 raw bank 0, 3 raw bank 1)
 
-``pass`` and the fail map change only during a run and are final one cycle
-before ``done`` rises, so every status bit is stable in the capture that first
-shows ``done``.
+A run clears ``done``, ``pass`` and the fail map and sets ``busy`` on the edge
+that starts it. At its end, ``busy``, ``pass`` and the fail map take their final
+values one ``clk`` cycle before ``done`` rises, so every status bit is stable in
+the capture that first shows ``done``.
 
 Sequences start and end in Run-Test/Idle. An instruction scan is TMS 1, 1, 0,
 0, then the four code bits with TMS high on the last, then TMS 1 and 0. A data
@@ -596,9 +603,11 @@ evict-channel message of that partition has left the pins, so a request can neve
 overtake the eviction, spill or forward of the same tile.
 
 A core reset drops ``l2_link_active`` on the third ``clk`` edge after ``rst_n``
-falls at the pin. L2 then drops a message that it has only
-partly received and every request not yet answered, stops sending fills and
-returns no credits until ``l2_link_active`` rises again. The tile state held in
+falls at the pin. ``l2_req_valid``, ``l2_evict_valid``, ``smpN_ready`` and
+``resN_valid`` fall on that edge at the latest, so the ports take transfers up
+to that edge and none after it while the reset lasts. L2 then drops a message
+that it has only partly received and every request not yet answered, stops
+sending fills and returns no credits until ``l2_link_active`` rises again. The tile state held in
 the unit is lost, dirty tiles included.
 
 Messages
@@ -657,8 +666,13 @@ Control
 -------
 
 ``CTRL.flush`` writes back every dirty tile in every partition and invalidates
-every tile. Blocks accepted during a flush are processed after their partition's part of
-it, in order, and miss. Blocks and flush may meet on one tile: the flush acts between two blocks,
+every tile. Blocks accepted during a flush are processed after their
+partition's part of it, in order, and miss. A write of 1 to ``CTRL.flush``
+while a flush runs is kept. Once the running flush has ended, another whole
+flush starts, and ``CTRL.flush`` reads 1 until that one has ended too, so every
+tile that was dirty at the write has been written back. Several such writes
+during one flush start one more flush. Blocks and flush may meet on one tile:
+the flush acts between two blocks,
 and the result of either order is the same tile state.
 
 ``CTRL.enable`` clear stops acceptance at the inputs. Blocks already accepted

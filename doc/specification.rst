@@ -450,9 +450,17 @@ The core is idle only when the distributor's credit counters are back at five,
 the collector's result credit counters are back at four, and the stages hold no
 block, result, credit pulse, fill beat, request or grant.
 A block that has left a stage for a partition's pin register is then still
-counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule. ``CTRL.flush``
-reads 0 only when the partitions' ``flush_busy`` copies have dropped and the
-link has no evict message granted or waiting.
+counted, since its credit has not come back. ``STATUS`` and the BIST refusal use this rule.
+
+``CTRL.flush`` reads 0 only when the partitions' ``flush_busy`` copies have
+dropped and every evict message that the link granted to a partition before
+that partition's copy dropped has left the pins. A partition's write-backs are
+all granted before its ``flush_busy`` drops. The link counts for each partition
+the messages granted and not yet out of the pins, keeps that count as owed while
+the partition's flush runs, and then lowers the owed count on each last beat of
+the partition. Later forwards and spills therefore never hold the flush. With
+the copies already low, the flag falls on the ``clk`` edge after the one on
+which the last owed beat leaves the pins.
 
 Latency
 -------
@@ -1067,11 +1075,15 @@ The instruction table and the data registers are given in the interface
 document (section "TAP"). ``tap_tdo`` comes from a register on the falling edge
 of ``tck``.
 
-- The BIST request crosses to ``clk`` through a two-stage synchronizer.
+- The instruction register, the scan configuration and the BIST request are
+  flops on the falling edge of ``tck``, loaded in Update-IR or Update-DR.
+- The BIST request crosses to ``clk`` through a two-stage synchronizer, and the
+  acknowledge returns through another on ``tck``. A request made just before
+  ``tck`` stops is taken while ``tck`` is stopped, and the handshake completes
+  once ``tck`` runs again.
 - ``MBIST_STATUS`` captures all 36 status bits through two-stage synchronizers
-  on ``tck``. ``pass`` and the fail map change only during a run and are final
-  one cycle before ``done`` rises, so once ``done`` is seen on ``tck`` the other
-  bits are stable.
+  on ``tck``. The other bits settle before ``done`` rises (interface, section
+  "TAP"), so once ``done`` is seen on ``tck`` they are stable.
 - ``SCAN_CONFIG`` drives the scan configuration muxes directly. It is static
   while the chains shift.
 
