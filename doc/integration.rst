@@ -317,8 +317,8 @@ Each domain has its own reset, and all three may be asserted at any time.
      - low for at least four ``clk`` edges with ``clk`` running;
        ``l2_link_active`` falls on the third edge after the pin falls
      - two-stage synchronizer and the equal-depth reset pipeline; each
-       partition then walks its tag RAM, about 260 cycles, and
-       ``l2_link_active`` rises when all eight are done
+       partition then walks its tag RAM, and ``l2_link_active`` rises when
+       all eight are done (interface, section "Clocks and resets")
    * - ``hresetn``
      - low for at least four ``hclk`` edges with ``hclk`` running
      - two-stage synchronizer; the staging registers are cleared and the AHB

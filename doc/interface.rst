@@ -36,7 +36,9 @@ Clocks and resets
 
 ``rst_n`` and ``hresetn`` each pass through a two-stage synchronizer in their
 own domain and then act as synchronous resets, so each needs at least four
-edges of its clock while low. ``tap_trst_n`` clears the TAP controller, the
+edges of its clock while low. After a core reset the partitions walk their tag
+RAMs: ``l2_link_active`` rises on the 266th ``clk`` edge after ``rst_n`` rises at
+the pin, and ``smpN_ready`` does not rise before it. ``tap_trst_n`` clears the TAP controller, the
 instruction register, the scan configuration and the BIST request directly,
 because IEEE 1149.1 requires the TAP to reset while ``tck`` is stopped.
 

@@ -226,9 +226,9 @@ Tag initialization
 
 After a core reset each partition writes all 256 tag words invalid before it
 reports ready, because the tag RAM keeps its contents through reset and powers
-up random. The walk writes one word per cycle, so ``ready`` rises about 260
-cycles after the reset ends. ``smpN_ready`` and ``l2_link_active`` stay low until
-all eight partitions are ready.
+up random. The walk writes one word per cycle. ``smpN_ready`` and ``l2_link_active`` stay
+low until all eight partitions are ready (the interface, section "Clocks and
+resets", gives the edge).
 
 Partition boundary
 ------------------
