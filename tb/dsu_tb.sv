@@ -47,15 +47,21 @@ module dsu_tb;
     end
   end
 
-  // A stopped tck stays low; it restarts in its old phase.
+  // A stopped tck stays low; it restarts in its old phase. A test may
+  // instead stretch the next low phase, which moves every later edge.
+  real tck_stretch_ns = 0.0;
+
   initial begin
+    real stretch_ns;
     #3.3;
     forever begin
       if (tck_running)
         tck = 1'b1;
       #10.0;
       tck = 1'b0;
-      #10.0;
+      stretch_ns = tck_stretch_ns;
+      tck_stretch_ns = 0.0;
+      #(10.0 + stretch_ns);
     end
   end
 
@@ -179,7 +185,7 @@ module dsu_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D5A0001;
 
   localparam int TAGS = 65536;
-  localparam int CYCLE_LIMIT = 150000;
+  localparam int CYCLE_LIMIT = 200000;
 
   // RUN STATE
 
@@ -576,13 +582,16 @@ module dsu_tb;
   endfunction
 
   // A core reset loses the unit's tile state; the model restarts from what L2
-  // and the depth cache hold.
+  // and the depth cache hold. A forward still queued is lost as well, though
+  // its result may have left.
   function automatic void core_reset_model();
     for (int tag = 0; tag < TAGS; tag++)
       if (block_status[tag] == ACCEPTED) begin
         block_status[tag] = LOST;
         outstanding--;
       end
+      else if (block_status[tag] == DONE && block_forwarded[tag] && !block_forward_sent[tag])
+        block_status[tag] = LOST;
     tile_pending.delete();
     spill_model.delete();
     spill_message.delete();
@@ -626,6 +635,9 @@ module dsu_tb;
   longint credit_gap_until = 0;
   int    req_credit_cap = 15;
   int    evict_credit_cap = 31;
+  int    evict_return_min = 0;      // with evict_return_max set, each beat's credit returns this late
+  int    evict_return_max = 0;
+  longint evict_return_due [$];
   int    fill_delay_min = 4;
   int    fill_delay_max = 12;
   logic [7:0] hold_fills = '0;
@@ -698,6 +710,15 @@ module dsu_tb;
     l2_words[tile] = encode(tile[19:0], state);
   endfunction
 
+  // The depth cache owns the tile, with every sample on the plane.
+  function automatic void preload_owned(int tile, tile_t state);
+    state.owned = 1'b1;
+    for (int index = 0; index < 64; index++)
+      state.depth[index] = plane_at(state.z0, state.dzdx, state.dzdy, sample_x(index), sample_y(index));
+    dc_owned[tile] = 1'b1;
+    dc_tile[tile] = state;
+  endfunction
+
   function automatic int shadow_key(int tile);
     return tile[2:0] * 256 + tile[10:3];
   endfunction
@@ -718,6 +739,7 @@ module dsu_tb;
     evict_credits = 0;
     req_credit_sent = 1'b0;
     evict_credit_sent = 1'b0;
+    evict_return_due.delete();
     message_active = 1'b0;
     fill_active = 1'b0;
     fill_wait_tile.delete();
@@ -992,10 +1014,10 @@ module dsu_tb;
       if (link_up)
         link_down();
       link_down_edges++;
-      if (link_down_edges > 2 && checks_on && l2_req_valid)
-        fail("fill request while the link is down");
-      if (link_down_edges > 2 && checks_on && l2_evict_valid)
-        fail("evict-channel beat while the link is down");
+      if (l2_req_valid)
+        fail($sformatf("fill request on edge %0d with l2_link_active low", link_down_edges));
+      if (l2_evict_valid)
+        fail($sformatf("evict-channel beat on edge %0d with l2_link_active low", link_down_edges));
       l2_req_credit <= 1'b0;
       l2_evict_credit <= 1'b0;
       l2_fill_valid <= 1'b0;
@@ -1012,6 +1034,15 @@ module dsu_tb;
     if (l2_evict_valid)
       evict_beat(l2_evict_last, l2_evict_data, request_tile, request_seen);
 
+    // Each beat's credit is due on a cycle of its own, so none returns late.
+    if (l2_evict_valid && evict_return_max > 0) begin
+      longint due;
+      due = cycle + evict_return_min + below(evict_return_max - evict_return_min + 1);
+      if (evict_return_due.size() > 0 && due <= evict_return_due[$])
+        due = evict_return_due[$] + 1;
+      evict_return_due.push_back(due);
+    end
+
     // Credits count from the edge after the pulse, when the unit has seen it.
     req_credits += req_credit_sent;
     evict_credits += evict_credit_sent;
@@ -1021,7 +1052,15 @@ module dsu_tb;
       credit_gap_until = cycle + 20 + below(100);
     if (!hold_req_credits && cycle >= credit_gap_until && req_credits < req_credit_cap)
       req_credit_sent = 1'b1;
-    if (!hold_evict_credits && cycle >= credit_gap_until && evict_credits < evict_credit_cap)
+    if (evict_return_max > 0) begin
+      if (!hold_evict_credits && evict_credits + evict_return_due.size() < evict_credit_cap)
+        evict_credit_sent = 1'b1;
+      else if (!hold_evict_credits && evict_return_due.size() > 0 && evict_return_due[0] <= cycle) begin
+        void'(evict_return_due.pop_front());
+        evict_credit_sent = 1'b1;
+      end
+    end
+    else if (!hold_evict_credits && cycle >= credit_gap_until && evict_credits < evict_credit_cap)
       evict_credit_sent = 1'b1;
     l2_req_credit <= req_credit_sent;
     l2_evict_credit <= evict_credit_sent;
@@ -1698,9 +1737,12 @@ module dsu_tb;
       fail("the L2 link does not go idle");
   endtask
 
-  // The unit must show the reset at its ports by the edge at which
-  // l2_link_active is first seen low, the fourth after the pin. Blocks taken
-  // before then count as in flight, and are lost.
+  // The unit must show the reset at its ports from the fourth edge after the
+  // pin, where l2_link_active is first seen low. Blocks taken before then
+  // count as in flight, and are lost.
+  localparam int RESET_PORT_EDGE = 4;
+  logic reset_met_message = 1'b0;   // an evict-channel beat on the last edge before the link fell
+
   task automatic core_reset(input int length);
     int link_edge;
     int ready_edge;
@@ -1711,8 +1753,11 @@ module dsu_tb;
     link_edge = 0;
     ready_edge = 0;
     valid_edge = 0;
+    reset_met_message = 1'b0;
     for (int edge_count = 1; edge_count <= 8; edge_count++) begin
       @(posedge clk);
+      if (edge_count == RESET_PORT_EDGE - 1)
+        reset_met_message = l2_evict_valid && l2_link_active;
       link_edge = l2_link_active ? 0 : link_edge == 0 ? edge_count : link_edge;
       ready_edge = (smp0_ready || smp1_ready) ? 0 : ready_edge == 0 ? edge_count : ready_edge;
       valid_edge = (res0_valid || res1_valid) ? 0 : valid_edge == 0 ? edge_count : valid_edge;
@@ -1724,12 +1769,12 @@ module dsu_tb;
     end
     $display("core reset at cycle %0d: l2_link_active low from edge %0d, smpN_ready from edge %0d, resN_valid from edge %0d",
              rst_fall_cycle, link_edge, ready_edge, valid_edge);
-    if (link_edge != 4)
+    if (link_edge != RESET_PORT_EDGE)
       fail($sformatf("l2_link_active first low at edge %0d after rst_n fell, not after the third edge", link_edge));
-    if (ready_edge == 0 || ready_edge > link_edge)
-      fail($sformatf("smpN_ready still high at edge %0d after rst_n fell, after l2_link_active fell", ready_edge - 1));
-    if (valid_edge == 0 || valid_edge > link_edge)
-      fail($sformatf("resN_valid still high at edge %0d after rst_n fell, after l2_link_active fell", valid_edge - 1));
+    if (ready_edge == 0 || ready_edge > RESET_PORT_EDGE)
+      fail($sformatf("smpN_ready still high at edge %0d after rst_n fell, after the third edge", ready_edge == 0 ? 8 : ready_edge - 1));
+    if (valid_edge == 0 || valid_edge > RESET_PORT_EDGE)
+      fail($sformatf("resN_valid still high at edge %0d after rst_n fell, after the third edge", valid_edge == 0 ? 8 : valid_edge - 1));
     #0.01;
     core_reset_model();
     enable_requested = 1'b0;
@@ -2480,6 +2525,7 @@ module dsu_tb;
 
     reset_stages_busy();
     reset_during_eviction();
+    reset_during_forwards();
   endtask
 
   // Core reset with blocks, results, credit pulses, fill beats, requests and
@@ -2600,6 +2646,77 @@ module dsu_tb;
       else if (log_last[log_at_reset] < 0)
         fail($sformatf("eviction of %05h after the core reset did not end", first_tile));
     end
+  endtask
+
+  // Core reset with forwards queued at every partition: blocks on both
+  // inputs, three tiles in five owned by the depth cache and the others raw
+  // tiles that one block of each spills. rst_n falls behind the first beat
+  // of a five-beat spill, so beats are still on the evict pins when
+  // l2_link_active drops, and every edge from the one that sees it low must
+  // see both valids low.
+  task automatic reset_during_forwards();
+    logic [19:0] owned [$];
+    int met;
+
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < 3; n++) begin
+        logic [19:0] tile;
+        tile = tile_address(p, 230 + n, 4);
+        preload_owned(tile, random_tile_state(below(3)));
+        owned.push_back(tile);
+      end
+    evict_return_min = 1;
+    evict_return_max = 2;
+
+    met = 0;
+    for (int round = 0; round < 4 && met < 2; round++) begin
+      logic [19:0] spilled [16];
+      logic in_message;
+      int waited;
+
+      commit_slot_state(1, counting_slot());
+      commit_slot_state(2, spilling_slot());
+      set_enable(1'b1);
+      foreach (owned[k])
+        void'(simple_block(k % 2, owned[k], 0, 1));
+      wait_drained(4000);
+
+      foreach (spilled[k]) begin
+        spilled[k] = tile_address(k % 8, 236 + 2 * round + k / 8, 4);
+        preload(spilled[k], raw_tile(k, 24'h500000, 20'h00010, 20'hFFFF0));
+      end
+      for (int n = 0; n < 240; n++)
+        if (n % 15 == 7)
+          void'(queue_block(n % 2, spilled[n / 15], 1, 1'b0, 2, 16'hFFFF, far_depths(24'h000100)));
+        else
+          void'(simple_block(n % 2, owned[below(owned.size())], below(4), 1));
+
+      in_message = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (l2_evict_valid && !in_message && l2_evict_data[1:0] == 2'd1 && l2_evict_data[4:2] == 3'd4)
+          break;
+        if (l2_evict_valid)
+          in_message = !l2_evict_last;
+      end while (waited < 2000);
+      core_reset(9);
+      met += reset_met_message;
+      $display("core reset behind the first beat of a raw spill, %0d cycles into the traffic: %0s", waited,
+               reset_met_message ? "a beat on the evict pins on the last edge before the link fell"
+               : "the evict pins idle on the last edge before the link fell");
+      input_queue[0].delete();
+      input_queue[1].delete();
+      requested_since_reset.delete();
+      wait_link();
+    end
+    if (met < 2)
+      fail($sformatf("%0d core resets met an evict-channel message on the pins, expected two", met));
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    wait_drained(4000);
+    evict_return_max = 0;
   endtask
 
   // AHB reset in mid-traffic, during the handshake of a COMMIT, which must
@@ -2730,6 +2847,97 @@ module dsu_tb;
     if (results_taken == results_before)
       fail("no results during the TAP resets");
     wait_drained(20000);
+
+    set_enable(1'b0);
+    wait_link_idle();
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+    bist_status_order();
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+  endtask
+
+  // BIST STATUS ORDER
+
+  // A status capture takes the bits that the synchronizers sampled on the
+  // rising tck edge two ahead of Capture-DR. Each trial starts a run with
+  // tck on a fixed phase of clk, so every run ends on the same clk edge
+  // counted from the start scan. One low phase of tck is then stretched so
+  // that the sampling edge falls shift_ps after clk edge number edges. One
+  // capture is taken per run, so a capture that shows done is the first.
+  longint clk_rise_ps = 0;
+
+  // $realtime is read into a real first, because inside a wider expression
+  // the build (Verilator 5.046) rounds it to whole nanoseconds.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk)
+    clk_rise_ps = now_ps();
+
+  task automatic bist_trial(input int edges, input int shift_ps, output logic [35:0] status);
+    logic [63:0] value;
+    longint period_ps;
+    longint rise_ps;
+    longint sample_ps;
+
+    period_ps = longint'(period_ns * 1000.0);
+    tap_idle(1);
+    rise_ps = clk_rise_ps + 300;
+    while (rise_ps < now_ps() + 20000)
+      rise_ps += period_ps;
+    tck_stretch_ns = real'(rise_ps - now_ps() - 20000) / 1000.0;
+
+    tap_instruction(IR_MBIST_START);
+    tap_data(1, 64'd1, value);
+    sample_ps = clk_rise_ps + (edges + 1) * period_ps + shift_ps;
+    tap_instruction(IR_MBIST_STATUS);
+    while (now_ps() + 40000 <= sample_ps)
+      tap_idle(1);
+    tck_stretch_ns = real'(sample_ps - now_ps() - 20000) / 1000.0;
+    tap_data(36, 64'd0, value);
+    status = value[35:0];
+
+    if (status[0] && (status[3] || !status[1] || status[2] || status[35:4] != 0))
+      fail($sformatf("first MBIST status capture to show done, sampled %0d ps after clk edge %0d from the start scan, reads %09h: busy %0d, pass %0d, refused %0d, fail map %08h",
+                     shift_ps, edges, status, status[3], status[1], status[2], status[35:4]));
+  endtask
+
+  // The clk edge after which done first shows, found between two samples a
+  // cycle apart, then steps through that cycle and to three cycles after.
+  // A run takes about 2,560 cycles.
+  task automatic bist_status_order();
+    logic [35:0] status;
+    int early;
+    int late;
+    int steps [4][2];
+
+    early = 2560;
+    late = 2688;
+    while (late - early > 1) begin
+      int middle;
+      middle = (early + late) / 2;
+      bist_trial(middle, 100, status);
+      if (status[0])
+        late = middle;
+      else
+        early = middle;
+    end
+    $display("MBIST done first sampled after clk edge %0d from the start scan", late);
+    if (late == 2688 || early == 2560)
+      fail($sformatf("MBIST done first sampled after clk edge %0d from the start scan, outside the search", late));
+
+    steps = '{'{late, 450}, '{late, 800}, '{late + 1, 100}, '{late + 3, 100}};
+    foreach (steps[k]) begin
+      bist_trial(steps[k][0], steps[k][1], status);
+      $display("MBIST status sampled %0d ps after clk edge %0d from the start scan: %09h", steps[k][1], steps[k][0],
+               status);
+    end
   endtask
 
   // DRAW STATE
@@ -2773,6 +2981,84 @@ module dsu_tb;
       if (commit_first_new.exists(id))
         landed++;
     $display("commits %0d, seen landing in traffic %0d", commit_id, landed);
+    flush_again();
+  endtask
+
+  // A second CTRL.flush write while the first still runs. Partition q holds
+  // eight dirty raw tiles, and L2 stops returning evict-beat credits after
+  // granting five, so its write-backs wait. A block then dirties tile U of
+  // partition p, whose part of the flush is over. The second write must
+  // write U back before CTRL.flush reads 0.
+  task automatic flush_again();
+    slot_t slot;
+
+    slot = make_slot(1'b0, 0, 1'b0, 1'b1, ALWAYS, 8'hFF, 8'hFF, 8'hFF, KEEP, KEEP, INCR_WRAP);
+    set_enable(1'b0);
+    wait_link_idle();
+    evict_credit_cap = 5;
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+    for (int s = 0; s < 8; s++)
+      commit_slot_state(s, slot);
+    set_enable(1'b1);
+
+    for (int round = 0; round < 2; round++) begin
+      logic [19:0] dirty [8];
+      logic [19:0] late;
+      logic [31:0] value;
+      int q;
+      int p;
+      int waited;
+      string why;
+
+      q = below(8);
+      p = (q + 1 + below(7)) % 8;
+      for (int n = 0; n < 8; n++) begin
+        dirty[n] = tile_address(q, 200 + 8 * round + n, 6);
+        preload(dirty[n], raw_tile(200 + n, 24'h480000, 20'h00008, 20'hFFFF8));
+        void'(simple_block(n % 2, dirty[n], n % 4, n));
+      end
+      wait_drained(4000);
+      wait_link_idle();
+      waited = 0;
+      while (evict_credits < evict_credit_cap && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      hold_evict_credits = 1'b1;
+
+      flush_epoch++;
+      flush_running = 1'b1;
+      ahb_write(REG_CTRL, 32'h3);
+      late = tile_address(p, 216 + round, 6);
+      void'(simple_block(round, late, below(4), below(8)));
+      wait_drained(4000);
+      ahb_read(REG_CTRL, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("CTRL reads %08h once the block for %05h has its result, with the write-backs of partition %0d waiting for credits",
+                       value, late, q));
+
+      flush_epoch++;
+      ahb_write(REG_CTRL, 32'h3);
+      hold_evict_credits = 1'b0;
+      waited = 0;
+      do begin
+        wait_cycles(10);
+        ahb_read(REG_CTRL, value);
+        waited++;
+      end while (value[1] && waited < 400);
+      flush_running = 1'b0;
+      if (value[1])
+        fail("CTRL.flush does not clear after a second flush write");
+      why = l2_words.exists(late) ? difference(memory_tile(late), model_tile[late]) : "L2 never received it";
+      $display("second flush write with partition %0d waiting for credits: tile %05h of partition %0d %0s", q, late, p,
+               why == "" ? "written back" : "not written back");
+      if (why != "")
+        fail($sformatf("tile %05h, dirtied in partition %0d during a flush and flushed again, when CTRL.flush reads 0: %s",
+                       late, p, why));
+      wait_link_idle();
+    end
   endtask
 
   // MEMORY TEST
@@ -2924,6 +3210,101 @@ module dsu_tb;
     for (int n = 0; n < 60; n++)
       void'(simple_block(below(2), pool[below(pool.size())], below(4), 1));
     wait_drained(8000);
+
+    set_enable(1'b0);
+    wait_link_idle();
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+    bist_start_stopped();
+  endtask
+
+  // BIST START WITH TCK STOPPED
+
+  // The request of a BIST start is loaded on the falling tck edge in
+  // Update-DR, so it must act with tck stopped after it. A run takes about
+  // 2,560 cycles, so a capture this many cycles after the scan shows it
+  // done only if it started while tck was stopped.
+  localparam int BIST_DONE_CYCLES = 2560 + 240;
+  localparam int TCK_STOP_CYCLES = 400;
+
+  // The status scan whose Capture-DR samples the status at target or up to
+  // one tck period later.
+  task automatic tap_status_at(input longint target, output logic [35:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_STATUS);
+    while (real'(target - cycle) * period_ns > 20.0)
+      tap_idle(1);
+    tap_data(36, 64'd0, value);
+    status = value[35:0];
+  endtask
+
+  // A start scan followed by tck stopped low in Run-Test/Idle (run 0), the
+  // same with a core reset while tck stays stopped (run 1), and tck stopped
+  // in Update-DR after its falling edge (run 2).
+  task automatic bist_start_stopped();
+    for (int run = 0; run < 3; run++) begin
+      logic [63:0] value;
+      logic [35:0] status;
+      longint stopped;
+      logic tdo;
+      string where;
+
+      where = run == 2 ? "Update-DR" : "Run-Test/Idle";
+      tap_instruction(IR_MBIST_START);
+      if (run == 2) begin
+        tap_walk(8'b001, 3);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_walk(8'b1, 1);
+      end
+      else
+        tap_data(1, 64'd1, value);
+      tck_running = 1'b0;
+      stopped = cycle;
+
+      if (run == 1) begin
+        int delay;
+        delay = 200 + below(4301);
+        wait_cycles(delay);
+        core_reset(9);
+        requested_since_reset.delete();
+        wait_link();
+        tck_running = 1'b1;
+        tap_instruction(IR_MBIST_STATUS);
+        for (int scan = 0; scan < 5; scan++) begin
+          tap_data(36, 64'd0, value);
+          status = value[35:0];
+          if (status != 0)
+            fail($sformatf("status scan %0d after a core reset %0d cycles after a BIST start with tck stopped reads %09h, expected no run",
+                           scan, delay, status));
+          tap_idle(int'(600.0 * period_ns / 20.0));
+        end
+        $display("BIST start with tck stopped, core reset %0d cycles later: status %09h after the reset", delay, status);
+        if (status != 0) begin
+          mbist_poll(status);
+          core_reset(9);
+          wait_link();
+        end
+        continue;
+      end
+
+      // TMS is low before tck restarts, so its first edge leaves Update-DR
+      // for Run-Test/Idle.
+      wait_cycles(TCK_STOP_CYCLES);
+      tap_tms = 1'b0;
+      tck_running = 1'b1;
+      tap_status_at(stopped + BIST_DONE_CYCLES, status);
+      $display("BIST start with tck stopped %0d cycles in %0s: status %09h %0d cycles after the scan", TCK_STOP_CYCLES,
+               where, status, cycle - stopped);
+      if (!status[0] || !status[1] || status[3])
+        fail($sformatf("BIST start with tck stopped low %0d cycles in %0s: status %09h %0d cycles after the scan, expected the run done",
+                       TCK_STOP_CYCLES, where, status, BIST_DONE_CYCLES));
+      if (!status[0])
+        mbist_poll(status);
+    end
+    core_reset(20);
+    requested_since_reset.delete();
+    wait_link();
   endtask
 
   // DIRECTED: PIPELINE
@@ -3576,6 +3957,97 @@ module dsu_tb;
     model_cases_link();
     wait_cycles(20);
     check_counters();
+    flush_with_forwards();
+  endtask
+
+  // CTRL.flush while blocks keep coming, every one a forward: sixteen tiles,
+  // two in each partition, owned by the depth cache. L2 grants six
+  // evict-beat credits and returns each 10 to 20 cycles after its beat. The
+  // flush writes nothing back, so it must end once the forwards older than
+  // it have left, whatever the newer ones do.
+  localparam int FLUSH_WALK_CYCLES = 4 * 256;   // every index of a partition, a few cycles each
+
+  logic        feeding = 1'b0;
+  logic [19:0] feed_pool [$];
+
+  task automatic feed_inputs();
+    while (feeding) begin
+      for (int n = 0; n < 2; n++)
+        if (input_queue[n].size() < 6)
+          void'(simple_block(n, feed_pool[below(feed_pool.size())], below(4), 1));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic flush_with_forwards();
+    int first_tag;
+
+    evict_credit_cap = 6;
+    evict_return_min = 10;
+    evict_return_max = 20;
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < 2; n++) begin
+        logic [19:0] tile;
+        tile = tile_address(p, 240 + n, 5);
+        preload_owned(tile, random_tile_state(n));
+        feed_pool.push_back(tile);
+      end
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+    first_tag = next_tag;
+    foreach (feed_pool[k])
+      void'(simple_block(k % 2, feed_pool[k], 0, 1));
+    wait_drained(4000);
+
+    feeding = 1'b1;
+    fork
+      feed_inputs();
+    join_none
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [31:0] value;
+      longint start;
+      int ahead;
+      int limit;
+
+      wait_cycles(100 + below(200));
+      flush_epoch++;
+      flush_running = 1'b1;
+      ahb_write(REG_CTRL, 32'h3);
+      start = cycle;
+
+      // Forwards of blocks taken before the write completed may precede the
+      // flush. Each takes two beats, and six credits come back at least
+      // once in every round trip of the slowest return.
+      ahead = 0;
+      for (int tag = first_tag; tag < next_tag; tag++)
+        if ((block_status[tag] == ACCEPTED || block_status[tag] == DONE) && !block_forward_sent[tag])
+          ahead++;
+      limit = 2 * (2 * ahead * (evict_return_max + 5) / evict_credit_cap + FLUSH_WALK_CYCLES);
+      do
+        ahb_read(REG_STATUS, value);
+      while (value[1] && cycle - start < limit);
+      $display("flush %0d with %0d forwards ahead and blocks still coming: STATUS[1] %0s after %0d cycles, limit %0d",
+               attempt, ahead, value[1] ? "still high" : "low", cycle - start, limit);
+      if (value[1]) begin
+        fail($sformatf("CTRL.flush still in progress %0d cycles after the write, with %0d forwards ahead of it and blocks still coming",
+                       cycle - start, ahead));
+        feeding = 1'b0;
+        do
+          ahb_read(REG_STATUS, value);
+        while (value[1] && cycle - start < 20000);
+        feeding = 1'b1;
+        fork
+          feed_inputs();
+        join_none
+      end
+      flush_running = 1'b0;
+    end
+    feeding = 1'b0;
+    wait_drained(8000);
+    evict_return_max = 0;
   endtask
 
   // Link cases of the spine stages, in the outer partitions of both halves.
