@@ -2917,8 +2917,8 @@ module dsu_tb;
     int late;
     int steps [4][2];
 
-    early = 2560;
-    late = 2688;
+    early = 2516;
+    late = 2644;
     while (late - early > 1) begin
       int middle;
       middle = (early + late) / 2;
@@ -2929,7 +2929,7 @@ module dsu_tb;
         early = middle;
     end
     $display("MBIST done first sampled after clk edge %0d from the start scan", late);
-    if (late == 2688 || early == 2560)
+    if (late == 2644 || early == 2516)
       fail($sformatf("MBIST done first sampled after clk edge %0d from the start scan, outside the search", late));
 
     steps = '{'{late, 450}, '{late, 800}, '{late + 1, 100}, '{late + 3, 100}};
