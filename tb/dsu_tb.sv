@@ -1034,7 +1034,8 @@ module dsu_tb;
     if (l2_evict_valid)
       evict_beat(l2_evict_last, l2_evict_data, request_tile, request_seen);
 
-    // Each beat's credit is due on a cycle of its own, so none returns late.
+    // One pulse returns one credit, so dues are kept apart and in order.
+    // Beats come at most one a cycle, which keeps every due in its window.
     if (l2_evict_valid && evict_return_max > 0) begin
       longint due;
       due = cycle + evict_return_min + below(evict_return_max - evict_return_min + 1);
