@@ -372,9 +372,10 @@ positions through it. Its findings and what was decided are below. The
      - Flush completion was not defined against write-backs still on the way to
        the L2 pins.
      - low
-     - ``CTRL.flush`` reads 0 only when the link has no evict message granted
-       or waiting.
-     - ``test=link`` (flush)
+     - ``CTRL.flush`` reads 0 only when every evict message granted to a
+       partition before its part of the flush ended has left the pins; later
+       forwards and spills do not hold it.
+     - ``test=link`` (flush with forwards arriving)
    * - 17
      - The stage flops join the top's chains, and the stages' gates need
        ``scan_en`` as test enable.
