@@ -7,6 +7,9 @@ module dsu_tb;
   // CLOCKS AND RESETS
 
   real  period_ns = 0.909;
+  real  clk_period_ns = 0.909;      // as generated, in whole picoseconds
+  real  hclk_period_ns = 2.5;
+  realtime hclk_rise_ns = 0.0;      // latest rising edge of hclk
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -25,6 +28,7 @@ module dsu_tb;
       period_ns = 5.0;
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk_period_ns = (high_ps + low_ps) / 1000.0;
     #0.31;
     forever begin
       clk = 1'b1;
@@ -38,9 +42,11 @@ module dsu_tb;
   initial begin
     real hclk_half_ns;
     hclk_half_ns = $test$plusargs("test=shift") ? 2.5 : 1.25;
+    hclk_period_ns = 2.0 * hclk_half_ns;
     #0.77;
     forever begin
       hclk = 1'b1;
+      hclk_rise_ns = $realtime;
       #(hclk_half_ns);
       hclk = 1'b0;
       #(hclk_half_ns);
@@ -664,6 +670,8 @@ module dsu_tb;
   int           message_count = 0;
   int           message_tile = 0;
   logic [255:0] message_beats [5];
+  realtime      message_first_ns = 0.0;   // first beat of the newest message taken by L2
+  realtime      message_last_ns = 0.0;    // last beat of the newest message to end
 
   // Evict-channel messages in the order of their first beat at the pins
   int     log_partition [$];
@@ -921,6 +929,7 @@ module dsu_tb;
       message_total = total;
       message_count = 0;
       message_tile = data[24:5];
+      message_first_ns = $realtime;
       log_partition.push_back(data[7:5]);
       log_kind.push_back(kind);
       log_tile.push_back(data[24:5]);
@@ -952,6 +961,7 @@ module dsu_tb;
     end
     if (last) begin
       message_active = 1'b0;
+      message_last_ns = $realtime;
       log_last[log_last.size() - 1] = cycle;
       if (message_kind <= 2)
         apply_message();
@@ -3951,6 +3961,10 @@ module dsu_tb;
     wait_cycles(100);
     hold_evict_credits = 1'b0;
     wait_drained(4000);
+
+    // Every raw tile that partition 6 still holds is written back and
+    // compared with the model. A slot handed to two tiles shows here.
+    flush_unit(1'b1);
     fill_delay_min = 4;
     fill_delay_max = 12;
 
@@ -3959,6 +3973,7 @@ module dsu_tb;
     wait_cycles(20);
     check_counters();
     flush_with_forwards();
+    flush_end_cases();
   endtask
 
   // CTRL.flush while blocks keep coming, every one a forward: sixteen tiles,
@@ -4049,6 +4064,143 @@ module dsu_tb;
     feeding = 1'b0;
     wait_drained(8000);
     evict_return_max = 0;
+  endtask
+
+  // FLUSH END
+  // A flush whose last message is a raw write-back of one partition, granted once L2 returns the credit
+  // that it has kept back. STATUS[1] is read on every hclk edge, and the flag it shows may fall only on
+  // the clk edge after the last beat of that write-back leaves the pins.
+  localparam realtime EDGE_MARGIN_NS = 0.1;
+
+  // True when an hclk edge falls inside the clk period that starts at the given time, clear of both ends.
+  function automatic logic hclk_edge_within(realtime start_ns);
+    realtime next_ns;
+    next_ns = hclk_rise_ns;
+    while (next_ns <= start_ns)
+      next_ns += hclk_period_ns;
+    return next_ns > start_ns + EDGE_MARGIN_NS && next_ns < start_ns + clk_period_ns - EDGE_MARGIN_NS;
+  endfunction
+
+  // L2 holds two evict credits at the unit, one short of a raw write-back. Called on a falling edge, so
+  // that the credit pulse leaves on the next rising one.
+  task automatic return_third_credit(output realtime released_ns);
+    evict_credit_cap = 3;
+    released_ns = $realtime;
+    @(negedge clk);
+    evict_credit_cap = 2;
+  endtask
+
+  // Address phases on every hclk edge until STATUS[1] has been seen high and then low. The data phase
+  // that ends on edge h shows the flag as the synchronizer took it on edge h-3.
+  task automatic watch_flush_end(input int partition, input logic [19:0] tile, input int limit, output int edges);
+    realtime rise_ns [$];
+    logic seen_high;
+    logic value;
+    realtime sample_ns;
+
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1'b1;
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_STATUS;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    seen_high = 1'b0;
+    value = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge hclk);
+      rise_ns.push_back($realtime);
+      edges++;
+      if (!ahb_hreadyout)
+        fail("STATUS read with a wait state");
+      if (edges >= 4) begin
+        value = ahb_hrdata[1];
+        sample_ns = rise_ns[rise_ns.size() - 4];
+        seen_high |= value;
+      end
+    end while (!(seen_high && !value) && edges < limit);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(posedge hclk);
+    ahb_busy = 1'b0;
+
+    if (value)
+      fail($sformatf("partition %0d: STATUS[1] still high %0d hclk edges after the flush write", partition, edges));
+    else if (message_active && message_first_ns < sample_ns)
+      fail($sformatf("partition %0d: STATUS[1] low from hclk edge %.3f ns with a message still on the evict channel since %.3f ns",
+                     partition, sample_ns, message_first_ns));
+    else if (message_first_ns < sample_ns && message_last_ns + clk_period_ns > sample_ns + 0.0005)
+      fail($sformatf("partition %0d: STATUS[1] low from hclk edge %.3f ns, but the write-back of %05h ended at the pins at %.3f ns, so the flag fell by the clk edge of its last beat",
+                     partition, sample_ns, tile, message_last_ns));
+  endtask
+
+  task automatic flush_end_cases();
+    set_enable(1'b0);
+    wait_link_idle();
+    evict_credit_cap = 2;
+    core_reset(9);
+    requested_since_reset.delete();
+    wait_link();
+    commit_slot_state(1, counting_slot());
+    set_enable(1'b1);
+
+    for (int k = 0; k < 8; k++) begin
+      logic [19:0] victim;
+      logic [19:0] tile;
+      realtime released_ns;
+      realtime latency_ns;
+      int evicts_before;
+      int edges;
+      int p;
+
+      // Latency from the credit to the last beat, measured on a miss eviction
+      p = (6 + k) % 8;
+      victim = tile_address(p, 255, 7);
+      tile = tile_address(p, 255, 8);
+      preload(victim, raw_tile(60 + k, 24'h500000, 20'h00004, 20'h00004));
+      preload(tile, raw_tile(70 + k, 24'h500000, 20'h00004, 20'h00004));
+      void'(simple_block(0, victim, 0, 1));
+      wait_drained(2000);
+      wait_link_idle();
+      evicts_before = evicts_seen;
+      void'(simple_block(0, tile, 1, 1));
+      wait_cycles(60);
+      if (evicts_seen != evicts_before)
+        fail($sformatf("partition %0d: raw eviction of %05h with two evict credits", p, victim));
+      @(negedge clk);
+      return_third_credit(released_ns);
+      wait_drained(2000);
+      wait_link_idle();
+      latency_ns = message_last_ns - released_ns;
+
+      // Flush, with the credit for the write-back returned so that an hclk edge falls within the clk
+      // period that starts with its last beat
+      evicts_before = evicts_seen;
+      flush_epoch++;
+      flush_running = 1'b1;
+      ahb_write(REG_CTRL, 32'h3);
+      fork
+        watch_flush_end(p, tile, 4 * FLUSH_WALK_CYCLES, edges);
+        begin
+          wait_cycles(FLUSH_WALK_CYCLES);
+          if (evicts_seen != evicts_before)
+            fail($sformatf("partition %0d: write-back of %05h with two evict credits", p, tile));
+          do
+            @(negedge clk);
+          while (!hclk_edge_within($realtime + latency_ns));
+          return_third_credit(released_ns);
+        end
+      join
+      flush_running = 1'b0;
+      $display("partition %0d: write-back of %05h ended %.3f ns after its credit (miss eviction %.3f ns), STATUS[1] low after %0d hclk edges",
+               p, tile, message_last_ns - released_ns, latency_ns, edges);
+      if (evicts_seen != evicts_before + 1)
+        fail($sformatf("partition %0d: %0d write-backs in a flush with one dirty tile", p, evicts_seen - evicts_before));
+    end
+    evict_credit_cap = 5;
   endtask
 
   // Link cases of the spine stages, in the outer partitions of both halves.
