@@ -4177,7 +4177,7 @@ module dsu_tb;
       latency_ns = message_last_ns - released_ns;
 
       // Flush, with the credit for the write-back returned so that an hclk edge falls within the clk
-      // period that starts with its last beat
+      // period that starts with its last beat. A flag that falls one edge early is then sampled low.
       evicts_before = evicts_seen;
       flush_epoch++;
       flush_running = 1'b1;
