@@ -1,6 +1,77 @@
 Function sign-off
 =================
 
+Twelfth day: TAP update edge, link valids in reset, flush writes and end, BIST status order
+--------------------------------------------------------------------------------------------
+
+Five RTL repairs of the top: the TAP loads its instruction, scan
+configuration and BIST request on the falling ``tck`` edge in its Update
+states; ``l2_req_valid``, ``l2_evict_valid`` and ``l2_evict_last`` fall with
+``l2_link_active``; a ``CTRL.flush`` write during a flush starts another
+flush; the flush waits only for its own write-backs; and ``busy``, ``pass``
+and the fail map settle a cycle before ``done``. The partition's RTL did not
+change. New cases in the existing runs, each seen to fail on the RTL before
+the repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - message on the earlier RTL
+   * - ``test=mbist``
+     - BIST start with ``tck`` stopped in Run-Test/Idle and in Update-DR, and
+       no run after a later core reset
+     - ``status 000000008 2800 cycles after the scan, expected the run done``
+   * - every run, and ``test=reset_core``
+     - ``l2_req_valid`` and ``l2_evict_valid`` judged from the first edge with
+       the link low; a reset behind the first beat of a five-beat spill
+     - ``evict-channel beat on edge 1 with l2_link_active low``
+   * - ``test=commit``
+     - a second ``CTRL.flush`` write while the first flush waits for credits
+     - ``tile 036c4, dirtied in partition 4 during a flush and flushed again,
+       when CTRL.flush reads 0: L2 never received it``
+   * - ``test=link``
+     - ``CTRL.flush`` with forwards still arriving, bounded by its own
+       write-backs
+     - ``CTRL.flush still in progress 3119 cycles after the write, with 64
+       forwards ahead of it and blocks still coming``
+   * - ``test=reset_tap``
+     - status captures stepped across the ``clk`` edge where ``done`` first
+       shows
+     - ``first MBIST status capture to show done ... reads 00000000b: busy 1``
+
+The first mutation run on the repaired RTL (``signoff run
+signoff/dsu_top.toml --only lock,design,bench,coverage,mutants -j 4``,
+beside place and route) caught 26 of 30 and 19 of 20, above the bars, with
+two new survivors. Each got a case in ``test=link``:
+
+- ``u_control.flush_tracking[6]`` stuck at 0: partition 6's last raw
+  write-back is held at the unit by one missing credit, the credit is
+  returned so that an ``hclk`` edge falls just after the last beat, and
+  ``STATUS[1]`` is read on every ``hclk`` edge. Under the mutant the flag
+  falls by the edge of that beat: ``partition 6: STATUS[1] low from hclk edge
+  14915.770 ns, but the write-back of 047fe ended at the pins at 14915.182
+  ns``. The case runs for all eight partitions.
+- bit 7 of partition 6's free-list count stuck at 1 on increment: after the
+  case that fills partition 6's raw slots, a flush writes every raw tile back
+  and compares it with the reference model. Under the mutant two tiles share a
+  slot: ``evict of 00bfe: stencil of sample 0 of quadrant 0 is 1, expected
+  125``.
+
+The run after them (same command, worktree of the new cases): design 14 of 14,
+bench 17 of 17 in 27.2 s for the twelve runs (against about 19 s before the
+new cases), lines 99.63% and branches 99.55%, mutants 27 of 30 and 20 of 20
+(2 proved equivalent). The three survivors are those argued below (result
+port ``count != 3'd0``, the input queue's ``!push``, lockup latch 86).
+
+Weaknesses of the new cases: the BIST cases and the status search window
+assume the run length of about 2,560 cycles; the flush-end case has one
+``clk`` period of margin and relies on ``STATUS`` being two ``hclk`` cycles
+late; the flush bound in ``test=link`` assumes four cycles a tile index for
+the flush walk, which no document gives; and the free-list mutant is caught
+through wrong write-back data, not through the issue rule on free slots.
+
 Retimed distributor and result port (RTL a8e6c44)
 -------------------------------------------------
 
