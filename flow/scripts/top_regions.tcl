@@ -42,6 +42,15 @@ proc data_pin_range {name} {
     return [list $low $high]
 }
 
+# A cell's height for the unit's ranking: its own, or the one that the sample
+# slices give it
+proc unit_y {inst} {
+    if {[info exists ::slice_y([$inst getName])]} {
+        return $::slice_y([$inst getName])
+    }
+    return [lindex [$inst getLocation] 1]
+}
+
 # The unit's cells: those whose names match (less those that match an except
 # pattern), the cells that read the given input ports, and the unnamed cells
 # that drive only the unit or read only it (synthesis names the logic between
@@ -81,21 +90,32 @@ proc place_unit {name x_low x_high y_low y_high patterns {ports {}} {glue 1} {ex
         error "top_regions: no cells match $patterns"
     }
 
-    # Rank in x and in y, then spread the ranks over the box
+    # Rank in x and cut the ranks into columns of about 10 um, then rank each
+    # column in y and spread it over the box's height. Ranked in x and in y
+    # alone, the box kept global placement's pull of the sample slices toward
+    # the north pins and of the rest toward the south: the centre box's cells
+    # lay on a diagonal band, up to 86% of a 10 x 10 um bin, with its other
+    # corners almost empty.
     set by_x [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
-    set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]]
     set margin [expr {2 * $dbu}]
     set width [expr {$x_high - $x_low - 2 * $margin}]
     set height [expr {$y_high - $y_low - 2 * $margin}]
-    set index 0
-    foreach entry $by_x {
-        set x([lindex $entry 0]) [expr {$x_low + $margin + round(($index + 0.5) * $width / $count)}]
-        incr index
-    }
-    set index 0
-    foreach entry $by_y {
-        set y([lindex $entry 0]) [expr {$y_low + $margin + round(($index + 0.5) * $height / $count)}]
-        incr index
+    set columns [expr {max(1, round($width / (10.0 * $dbu)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $count / $columns}]
+        set last [expr {($column + 1) * $count / $columns - 1}]
+        set column_cells [lrange $by_x $first $last]
+        set size [llength $column_cells]
+        set index 0
+        foreach entry $column_cells {
+            set x([lindex $entry 0]) [expr {$x_low + $margin + round(($first + $index + 0.5) * $width / $count)}]
+            incr index
+        }
+        set index 0
+        foreach entry [lsort -integer -index 1 [lmap entry $column_cells {list [lindex $entry 0] [unit_y [lindex $entry 0]]}]] {
+            set y([lindex $entry 0]) [expr {$y_low + $margin + round(($index + 0.5) * $height / $size)}]
+            incr index
+        }
     }
     set moved 0
     foreach inst $members {
@@ -199,14 +219,17 @@ proc unit_glue {members ports {sources {}}} {
             break
         }
     }
-    # Unnamed and repair cells whose inputs all come from the unit, eight
-    # levels on: the registers' output inverters that drive the buses, and
+    # Unnamed and repair cells whose inputs all come from the unit, at any
+    # depth: the registers' output inverters that drive the buses, and
     # the selection logic that reads the unit's registers. Left where global
     # placement put them, a stage's bus crossed from the stage to its inverter,
     # up to 110 um away, and back to the partition pins (1,250 of the 4,820
     # nets across the spine east of the west stage), and the collector's 40
     # buffer entries sent their 2,240 outputs across the centre box's edge to
-    # the candidates' selection (eighth day's placement).
+    # the candidates' selection (eighth day's placement). Stopped at eight
+    # levels, the slot lookup's first multiplexer levels stayed 230 um west of
+    # the distributor behind a tree of placement buffers (eleventh day's
+    # placement trial).
     # The source units' registers, and the buffers and inverters that they
     # drive, count as the unit's own inputs here.
     array set source_cell {}
@@ -242,7 +265,7 @@ proc unit_glue {members ports {sources {}}} {
         }
     }
     set forward_count 0
-    for {set level 0} {$level < 8} {incr level} {
+    while 1 {
         set new {}
         foreach inst [$block getInsts] {
             set inst_name [$inst getName]
@@ -292,6 +315,73 @@ set east_pins [data_pin_range u_part3]
 set east_inner [[[$block findInst u_part2] getBBox] xMax]
 place_unit stage_east [expr {$east_inner - 10 * $dbu}] [lindex $east_pins 0] \
     $spine_bottom $spine_top {u_stage_east.*}
+
+# Sample slices
+# Each sample bit enters at the north edge through a channel and feeds two
+# entry flops, a multiplexer and a stream flop in the centre box. Global
+# placement puts these cells under the north edge, so about 600 bus wires turn
+# east and west along the spine's north 20 um into the box, and the first
+# detailed-route iterations left half their violations in that strip. Each
+# 32-bit group of an input's slices gets its own band of the spine's height for
+# the ranking below, so that the buses spread over the spine before they turn.
+array unset ::slice_y
+array unset slice_flops
+foreach inst [$block getInsts] {
+    if {[regexp {^u_distributor\.gen_entry\\?\[(\d)\\?\]\.u_block\.g_group\\?\[(\d+)\\?\]\.value} [$inst getName] -> entry group]} {
+        lappend slice_flops([expr {$entry / 2}],$group) $inst
+    } elseif {[regexp {^u_distributor\.u_stream(\d)\.g_group\\?\[(\d+)\\?\]\.value} [$inst getName] -> input group]} {
+        lappend slice_flops($input,$group) $inst
+        lappend slice_streams($input,$group) $inst
+    }
+}
+set slice_bands 28
+set band_height [expr {($spine_top - $spine_bottom) / double($slice_bands)}]
+set slice_count 0
+for {set input 0} {$input < 2} {incr input} {
+    for {set group 0} {$group < 14} {incr group} {
+        set band [expr {($group * 2 + $input) * 11 % $slice_bands}]
+        set cells $slice_flops($input,$group)
+        set streams $slice_streams($input,$group)
+
+        # The stream flops' multiplexers, and the buffers from the pins
+        foreach flop $streams {
+            set net [[$flop findITerm D] getNet]
+            for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+                    break
+                }
+                lappend cells [$driver getInst]
+                set next "NULL"
+                foreach iterm [[$driver getInst] getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2} {
+                        set next [$iterm getNet]
+                    }
+                }
+                set net $next
+            }
+        }
+        for {set bit [expr {$group * 32}]} {$bit < min(442, $group * 32 + 32)} {incr bit} {
+            set bterm [$block findBTerm "smp${input}_data\[$bit\]"]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+        }
+
+        set index 0
+        foreach inst $cells {
+            set ::slice_y([$inst getName]) [expr {round($spine_bottom + ($band + ($index + 0.5) / [llength $cells]) * $band_height)}]
+            incr index
+        }
+        incr slice_count [llength $cells]
+    }
+}
+puts "top_regions: $slice_count sample slice cells spread over $slice_bands bands"
 
 # Centre units
 # The distributor's spine registers and the collector's buffers belong at the
