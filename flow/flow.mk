@@ -72,7 +72,13 @@ partition_route_cores := $(NUM_CORES)
 partition_route_key := $(partition_grt_key)
 # The routed-database repair recovers what detailed routing took from setup
 # (the hold margin cost 13 ps at SS in the trial) and what it added to slew.
-partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(partition_route_key))
+# Its router stops after its fourth pass. The seventh day's repair ended its
+# passes at 2,609 violations that no pass after the second reduced, most of
+# them against the clock nets' double-spacing rule that sign-off's routing
+# check does not apply, and the stage took four and a half hours with the final
+# stage and the views (partition input path record).
+partition_eco_settings := DETAILED_ROUTE_END_ITERATION=3
+partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(partition_route_key) $(partition_eco_settings))
 partition_final_key := $(call key,flow/scripts/layer_rc.tcl,$(partition_eco_key))
 partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition_final_key))
 
