@@ -392,6 +392,28 @@ router's count, and area is the core in um2.
      - 60,149 after the first iteration
      - not recorded
      - ``top_route.rst``
+   * - twelfth day, trial A: flow of 397a363, repaired RTL, tree-stage
+       partition views, from synthesis
+     - top
+     - placed
+     - -5.1
+     - -62.0
+     - -43.3 (ideal clock)
+     - 2,691 (placement report's route)
+     - not run
+     - 267,795
+     - ``top_place.rst``
+   * - twelfth day, trial B: unit boxes in columns, sample slices in bands
+     - top
+     - placed; tree, after repair; global route; first detailed-route
+       iteration
+     - -6.1 placed, -74.6 at the tree stage, -130.0 at global route
+     - -82.2 placed; -30,501.5 and -29,426.4 (repairs' figures)
+     - -43.4 placed (ideal clock), -55.9 and -43.0 (repairs' figures)
+     - 3,032 (placement report's route), 141 at global route
+     - 49,467 after the first iteration
+     - 267,795
+     - ``top_place.rst``, ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

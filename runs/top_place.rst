@@ -8,6 +8,61 @@ north row MX, 10 um channels), and places the spine logic. Timing is at SS
 with scan flops, clock gates, 5% derates and 27 ps of setup uncertainty on an
 ideal clock, with the partition timed by its Liberty view.
 
+Twelfth day: the unit boxes' spreading
+--------------------------------------
+
+Two trials from synthesis on the repaired top RTL (commit eddd2dd),
+each in a trial build folder with the partition's views written from its
+tree-stage database (``ABSTRACT_SOURCE=4_cts``, this day's partition run),
+on 7 threads beside the partition's detailed route. A is the flow of
+397a363; B changes only ``top_regions.tcl`` (``hotspot`` worktree, merged
+with this record if adopted):
+
+- each box ranks its cells in x, cuts the ranks into columns of about 10 um,
+  and spreads each column's cells over the box's height by their rank in y,
+  where A spread the x and y ranks independently;
+- each 32-bit group of a sample input's slices (its pin buffers, two entry
+  flops, the stream multiplexer and flop) is given its own band of the
+  spine's height for the y ranking, the 28 bands interleaved;
+- the logic that reads a unit's registers joins it at any depth, not eight
+  levels only.
+
+A's database read in 10 x 10 um bins showed why the centre box routed slowly.
+Ranked in x and in y independently, the box kept global placement's pull of
+the sample slices toward the north pins and of the collector and link
+toward the south, so its cells lay on a diagonal band from the north-west to
+the south-east corner, where the eleventh day's markers were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global placement with the unit boxes, ``3_3_place_gp.odb``)
+     - A
+     - B
+   * - centre box bins of 10 x 10 um over 50% cell area
+     - 24 of 234 (86% at most)
+     - 3 (67% at most)
+   * - centre box bins under 10%
+     - 94
+     - 22
+   * - setup at SS after placement, ideal clock
+     - -5.1 ps, TNS -62.0 ps
+     - -6.1 ps, TNS -82.2 ps
+   * - hold at FF after placement, ideal clock
+     - -43.3 ps
+     - -43.4 ps
+   * - global route of the placement report (three extra iterations, the
+       platform's reserves)
+     - overflow 2,691 (M2 1,061, M4 1,154, M6 448), 2,930,486 um
+     - overflow 3,032 (M2 1,267, M4 1,032, M6 608), 3,126,535 um
+
+Both overflows lie mostly at x = 300 to 400 um in the spine's middle rows,
+where the west half's buses and the first channel's sample bits enter the
+centre box; B moved part of it to x = 500 to 550 um. B costs 7% more wire.
+Its picture, ``dsu_top_centre_day12_trials.png``, shows A's centre (top) and
+B's (bottom); ``dsu_top_placed_day12_trial.png`` is B's whole die. B went on
+to the tree stage and global route (top route record).
+
 Runs
 ----
 

@@ -1,6 +1,81 @@
 Top clock tree, routing and GDS
 ===============================
 
+Twelfth day
+-----------
+
+The global-route hook is back on the flow's M2 to M7 for signals (clock nets
+on M4 to M7, reserves M2 0.20 and M3 to M7 0.10), since the top's signals
+must stay below M8. Trial B of the top placement record (unit boxes spread in
+columns, sample slices in bands; repaired RTL of eddd2dd; partition views
+from the partition's tree stage) went on to the tree stage, global route and
+the first two detailed-route iterations in its trial build folder, on 7
+threads for the stages and 10 for the router, beside the partition's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - twelfth day, trial B
+     - tenth day (RTL a8e6c44, boxes ranked in x and y)
+   * - tree stage, after its repair
+     - setup -74.6 ps on 412 endpoints (a slot clock gate's enable), hold
+       -55.9 ps on ``u_collector.u_port0.taken`` after 554 buffers; 1,069 s
+     - -76.7 ps on 295 endpoints, hold -59.7 ps (trial with local gate
+       copies and entry loads)
+   * - global route
+     - overflow 141 (M6 116, M4 18), 3,107,995 um; 987 slew misses, 787
+       buffers; setup -200.5 ps to -130.0 ps on 398 endpoints (repair's
+       figures, worst the enable of ``gen_slot[7]``'s clock gate); hold -43.0
+       ps on ``u_port0.taken`` after 243 buffers; 1,924 s
+     - overflow 164 to 169, 3,000,981 to 3,065,559 um; setup -111.2 to
+       -111.5 ps
+   * - first detailed-route iteration
+     - 49,467 violations in 39 min 6 s on 10 threads, 23.2 GB peak
+     - 60,914 in 52 minutes on 14 threads, 25.0 GB
+
+B's first iteration, by type and layer as the router printed it:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1443      0   1116      0    254      0     76      0
+   EOL                  0   1577      0   1062      0    679      0     89      0     17      0      5
+   Metal Spacing       39   1086      0   2614      0   3296      0    278      0    169      0     31
+   Recheck             24   3097      0   2335      0   1285      0    531      0    197      0     15
+   Rect Only            0      0      0      0      0    704      0    153      0      0      0      0
+   Short                0   4350    357   2595     52   3324    133    660     64    772     23     53
+   eolKeepOut           0   7086      0   3419      0   3774      0    543      0     75      0     15
+
+Along the first iteration, at the same shares of its workers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 20% / 30% / 60% / 80%
+     - end
+   * - tenth day
+     - 19,546 / 20,701 / 36,503 / 45,316
+     - 60,914
+   * - twelfth day, B
+     - 15,453 / 16,684 / 30,987 / 37,580
+     - 49,467
+
+Spreading the boxes cut the first iteration's violations by a fifth and its
+time per thread by about half, but the route still starts from about 50,000
+violations, three times the partition's first iteration for six times its
+cells. Setup after the repair at global route is 19 ps worse than the tenth
+day's: its worst path runs from the reset pipeline's copy
+``u_reset.gen_unit_stage[3].u_stage.u_cell`` to the enable of ``gen_slot[7]``'s
+clock gate (-130.0 ps), where the tenth day's was the slot lookup into the
+stream register. Why the repair left it there was not read.
+
+The second iteration was stopped at 10% of its workers (48,464 violations
+after 13 minutes), to give the machine to the partition's flow and sign-off,
+so no marker report was written and where the remaining violations lie was
+not read.
+
 Eleventh day
 ------------
 
