@@ -131,7 +131,7 @@ def rtl_figures(path):
     codes = {name: code for name, code in codes.items() if name not in states}
     found = re.search(r"reg\s+\[(\d+):0\]\s+instruction\s*;", text)
     ir_length = int(found.group(1)) + 1 if found else None
-    found = re.search(r"CAPTURE_IR:\s*instruction_shift\s*<=\s*\d+'b([01]+)\s*;", text)
+    found = re.search(r"(?:CAPTURE_IR:|state\s*==\s*CAPTURE_IR\)\s*begin)\s*instruction_shift\s*<=\s*\d+'b([01]+)\s*;", text)
     ir_capture = "0b" + found.group(1) if found else None
     found = re.search(r"IDCODE_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
     idcode = found.group(1).replace("_", "").upper() if found else None
