@@ -76,6 +76,17 @@ after 13 minutes), to give the machine to the partition's flow and sign-off,
 so no marker report was written and where the remaining violations lie was
 not read.
 
+The top's floorplan check (``scripts/check_floorplan.tcl``, which ``make
+check-floorplan-top`` now runs on the global-route database) was run on B's
+``5_1_grt.odb``. It failed four items: it still held the sample and L2 pins
+to the plan's span over the two middle partitions on M7, where the
+specification's Floorplan section has had them in the three middle channels
+on M3, M5 and M7 since the first day. The check now holds them to the
+channels: 48 passed on B's database. On a copy with ``smp0_data[0]`` moved
+to x = 100 um and signals set to M2 to M8 it fails two items,
+``MAX_ROUTING_LAYER in the database is M8, the target is M7`` and ``sample
+pins: 1 outside 219.7-668.9 um``.
+
 Eleventh day
 ------------
 

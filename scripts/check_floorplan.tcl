@@ -308,13 +308,14 @@ if {$level eq "dsu_top"} {
         puts "Floorplan: spine [format %.1f $spine] um"
         expect {$spine >= 60.0 && $spine <= 90.0} "spine is [format %.1f $spine] um, the target is 65 to 90"
 
-        set north_low [microns [[dict get $boxes 5] xMin]]
-        set north_high [microns [[dict get $boxes 6] xMax]]
-        set south_low [microns [[dict get $boxes 1] xMin]]
-        set south_high [microns [[dict get $boxes 2] xMax]]
-        expect_pins sample {^smp[01]_} top $north_low $north_high {M7}
+        # Sample and L2 pins lie in the three middle channels of their edge
+        set north_low [microns [[dict get $boxes 4] xMax]]
+        set north_high [microns [[dict get $boxes 7] xMin]]
+        set south_low [microns [[dict get $boxes 0] xMax]]
+        set south_high [microns [[dict get $boxes 3] xMin]]
+        expect_pins sample {^smp[01]_} top $north_low $north_high {M3 M5 M7}
         expect_pins result {^res[01]_} right $spine_bottom $spine_top {M4 M6}
-        expect_pins L2 {^l2_} bottom $south_low $south_high {M7}
+        expect_pins L2 {^l2_} bottom $south_low $south_high {M3 M5 M7}
         expect_pins west {^(ahb_|tap_|scan_|clk$|hclk$|tck$|rst_n$|hresetn$)} left [microns [$die yMin]] [microns [$die yMax]] {M4 M6}
     }
 }
