@@ -1,6 +1,54 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Twelfth day: rebuild from a clean build folder
+----------------------------------------------
+
+The machine was new and ``build/`` empty, so ``make partition-abstract`` ran
+from synthesis on the partition RTL of the eighth day's sign-off (no partition
+file has changed since), 8 threads, 23:57 UTC. Every stage repeated the
+earlier figures where they were recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, global placement, placement
+     - 82 s, 86 s, 260 s, 213 s
+     -
+   * - tree
+     - 177 s
+     -
+   * - global route
+     - 402 s
+     - clock slack +10.1 ps after repair
+   * - detailed route
+     - 5,621 s (1 h 29 min 47 s in the router)
+     - 20,321, 3,420, 2,657, 116, 10 and 0 violations after its six
+       iterations (20 min 21 s, 28 min 14 s, 23 min 18 s, 15 min 15 s, 2 min
+       18 s), 19.6 GB peak; the eighth day's took 3 h 3 min on a shared machine
+   * - routed repair
+     - not finished in the session
+     - before repair: setup -0.6 ps at SS, hold +4.3 ps at FF; after:
+       +5.1 ps and +5.3 ps; the router stopped on DRT-1231 at the same two
+       scan pins as on the seventh day and started again each time
+
+The routed repair's router was first left to run its passes as before. After
+its third pass on 2,609 violations it was stopped, and the stage now ends its
+router after four passes (``DETAILED_ROUTE_END_ITERATION=3``, part of the
+stage's key), since no pass after the second had reduced the count on the
+seventh day either.
+
+The capped stage started at 03:17 UTC. Its router stopped on DRT-1231 at
+the two scan pins of the seventh day in its first pass, and at the third,
+``u_forward_queue.g_buffer[1].u_buffer.g_group[4].value[7]/SI``, in its third
+pass, each time starting again from its first pass. The stage had not
+finished when this record was written, so the final stage, the views and the
+sign-off run did not run on this build. The eighth day's sign-off (SIGNOFF
+PASS) stands for this RTL.
+
 Eleventh day: global-route reserve trial
 ----------------------------------------
 

@@ -414,6 +414,17 @@ router's count, and area is the core in um2.
      - 49,467 after the first iteration
      - 267,795
      - ``top_place.rst``, ``top_route.rst``
+   * - twelfth day, rebuild from an empty build folder, routed repair's
+       router capped at four passes
+     - partition
+     - detailed route; routed repair not finished
+     - -0.6 before the routed repair, +5.1 by its estimate
+     - -0.6 before the repair, 0 by its estimate
+     - +4.3 before the repair, +5.3 by its estimate
+     - 0
+     - 0 after detailed route
+     - 21,549
+     - ``partition_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -19,7 +19,12 @@ routed to the end so far.
 
 The layout is not signed off.
 
-- `dsu_partition` passes its sign-off on the present RTL: @PARTITION_SIGNOFF@
+- `dsu_partition` passed its sign-off on the present RTL on the eighth day
+  (SIGNOFF PASS, 29 checks; `runs/partition_input_path.rst`). On the twelfth
+  day it was rebuilt from an empty build folder with the routed repair's
+  router now stopped after four passes. That build repeated the earlier
+  figures up to the routed repair, and had not reached its final stage or
+  sign-off when this state was recorded (`runs/partition_route.rst`).
 - `dsu_top` has been routed to GDS only on the RTL of 7afbc1e, whose sign-off
   run missed setup by 385 ps and hold, slew, clock skew and flat timing as
   well (`runs/signoff.rst`). The RTL has changed since on the reason of those
@@ -56,8 +61,8 @@ unless a row says otherwise.
 | samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, `runs/function.rst` |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
-| setup at SS, partition (routed, sign-off) | slack at least 0 | @PARTITION_SETUP@ | `runs/partition_route.rst` |
-| hold, partition (routed, sign-off) | slack at least 0 | @PARTITION_HOLD@ | `runs/partition_route.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | +4.2 ps in func, capture and mbist (SIGNOFF PASS, seventh and eighth days); twelfth-day rebuild: +5.1 ps by the routed repair's estimate before it routes again | `runs/partition_input_path.rst`, `runs/partition_route.rst` |
+| hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, seventh and eighth days); twelfth-day rebuild: +5.3 ps by the same estimate | `runs/partition_input_path.rst`, `runs/partition_route.rst` |
 | setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -130.0 ps on 398 endpoints after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -43.0 ps on `u_collector.u_port0.taken` after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
@@ -83,7 +88,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,088 s in a clean clone by `.ci/run` on this machine with no other run beside it (eleventh day, f1d3d9b), 1,387 s beside two flow runs (tenth day, before the entry-load RTL), against 1,629 s before the two early checks were split and the jobs shared 5 to 9 |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 893 s in a clean clone by `.ci/run` on this machine beside the partition's routed repair on 8 threads (twelfth day, 2e70978), 1,088 s with the machine to itself (eleventh day) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
