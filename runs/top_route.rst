@@ -72,9 +72,34 @@ clock gate (-130.0 ps), where the tenth day's was the slot lookup into the
 stream register. Why the repair left it there was not read.
 
 The second iteration was stopped at 10% of its workers (48,464 violations
-after 13 minutes), to give the machine to the partition's flow and sign-off,
-so no marker report was written and where the remaining violations lie was
-not read.
+after 13 minutes), to give the machine to the partition's flow. The first
+iteration was then run again alone on 7 threads (``-droute_end_iter 0``), to
+write its marker report; it repeated 49,467 at the same shares of its
+workers. The report holds 42,801 markers (the router writes at most 10,000
+of a type, which cut shorts and end-of-line keep-outs), read by a scratch
+script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers of 42,801
+   * - x = 300 to 600 um (the centre box spans 314 to 574 um)
+     - 31,652: 8,164 at x = 300 to 350, 6,894 at 350 to 400, 4,438, 3,897,
+       5,620 and 2,639 in the next four 50 um steps
+   * - the spine's north 20 um, middle 50 um and south 20 um
+     - 8,912, 26,240 and 6,648
+   * - over the partitions
+     - 1,001
+   * - by layer
+     - M2 14,386, M4 11,385, M3 10,382, the rest under 2,000 each
+
+Spread in columns, the centre box no longer piles its violations into the
+north strip, but three quarters of them still lie in the box, most at its
+west edge, where the west half's buses and the first channel's sample bits
+enter it. The box holds about 25,500 cells in 260 x 90 um, and every spine
+bus passes through it. Less wiring into the box, or more room for it, is the
+next step; neither has been tried.
 
 The top's floorplan check (``scripts/check_floorplan.tcl``, which ``make
 check-floorplan-top`` now runs on the global-route database) was run on B's
