@@ -38,7 +38,8 @@ The layout is not signed off.
   of them in the centre box where the sample buses meet the distributor's
   entries. The unit boxes had left the centre box's cells on a diagonal band,
   up to 86% of a 10 x 10 um bin. A twelfth-day trial that spreads each box
-  in columns got 49,467 violations in 39 minutes on 10 threads
+  in columns got 49,467 violations in 39 minutes on 10 threads, three
+  quarters of them still in the centre box, most at its west edge
   (`runs/top_place.rst`, `runs/top_route.rst`). The flow now spreads the boxes so
   (`flow/scripts/top_regions.tcl`); the flow's own top build has not run with
   it on the routed partition's views.
