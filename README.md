@@ -89,7 +89,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 893 s in a clean clone by `.ci/run` on this machine beside the partition's routed repair on 8 threads (twelfth day, 2e70978), 1,088 s with the machine to itself (eleventh day) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 874 s in a clean clone by `.ci/run` on this machine beside the partition's routed repair on 8 threads (twelfth day, a6b004d), 1,088 s with the machine to itself (eleventh day) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
