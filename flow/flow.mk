@@ -77,8 +77,11 @@ partition_route_key := $(partition_grt_key)
 # them against the clock nets' double-spacing rule that sign-off's routing
 # check does not apply, and the stage took four and a half hours with the final
 # stage and the views (partition input path record).
-partition_eco_settings := DETAILED_ROUTE_END_ITERATION=3
-partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(partition_route_key) $(partition_eco_settings))
+# The router stopped on DRT-1231 at the same three scan pins on the seventh
+# and twelfth days, and started again from its first pass each time, so their
+# nets lose their wires before it starts (partition route record).
+partition_eco_settings := DETAILED_ROUTE_END_ITERATION=3 ECO_UNROUTE_PINS_FILE=$(abspath flow/dsu_partition/eco_unroute_pins.txt)
+partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl flow/dsu_partition/eco_unroute_pins.txt,$(partition_route_key) $(partition_eco_settings))
 partition_final_key := $(call key,flow/scripts/layer_rc.tcl,$(partition_eco_key))
 partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition_final_key))
 

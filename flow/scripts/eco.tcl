@@ -149,17 +149,31 @@ proc stopped_pin {} {
     }
     return [lindex $pins end]
 }
+# ECO_UNROUTE_PINS_FILE lists pins, one per line, where this stage's router
+# stopped on DRT-1231 in earlier runs on the same routed database. Their nets
+# lose their wires before the first pass, so that the router does not start
+# again from its first pass for each of them.
+proc unroute_pin {pin} {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    puts "eco: [$net getName] at $pin loses its wire"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+if {[env_var_exists_and_non_empty ECO_UNROUTE_PINS_FILE]} {
+    set channel [open $::env(ECO_UNROUTE_PINS_FILE)]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+        unroute_pin [string trim $pin]
+    }
+    close $channel
+}
 set attempts 0
 while {[catch {detailed_route {*}$route_args} message]} {
     set pin [stopped_pin]
     if {$pin eq "" || [incr attempts] > 20} {
         error "eco: detailed route stopped: $message"
     }
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    puts "eco: [$net getName] at $pin loses its wire"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    unroute_pin $pin
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
