@@ -72,15 +72,17 @@ partition_route_cores := $(NUM_CORES)
 partition_route_key := $(partition_grt_key)
 # The routed-database repair recovers what detailed routing took from setup
 # (the hold margin cost 13 ps at SS in the trial) and what it added to slew.
-# Its router stops after its fourth pass. The seventh day's repair ended its
+# Its router stops after its eleventh pass. The seventh day's repair ended its
 # passes at 2,609 violations that no pass after the second reduced, most of
 # them against the clock nets' double-spacing rule that sign-off's routing
 # check does not apply, and the stage took four and a half hours with the final
-# stage and the views (partition input path record).
+# stage and the views (partition input path record). Stopped after its fourth
+# pass on the thirteenth day, it left 26 violations, and sign-off's LVS found
+# one of its shorts (VSS, an entry's enable and a gated clock).
 # The router stopped on DRT-1231 at the same three scan pins on the seventh
 # and twelfth days, and started again from its first pass each time, so their
 # nets lose their wires before it starts (partition route record).
-partition_eco_settings := DETAILED_ROUTE_END_ITERATION=3 ECO_UNROUTE_PINS_FILE=$(abspath flow/dsu_partition/eco_unroute_pins.txt)
+partition_eco_settings := DETAILED_ROUTE_END_ITERATION=10 ECO_UNROUTE_PINS_FILE=$(abspath flow/dsu_partition/eco_unroute_pins.txt)
 partition_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl flow/dsu_partition/eco_unroute_pins.txt,$(partition_route_key) $(partition_eco_settings))
 partition_final_key := $(call key,flow/scripts/layer_rc.tcl,$(partition_eco_key))
 partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition_final_key))

@@ -1,6 +1,39 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Thirteenth day: routed repair, final stage and views
+----------------------------------------------------
+
+The twelfth day's build folder was still on the machine, so ``make
+partition-abstract`` (8 threads, 05:40 UTC) started from its routed database.
+The routed repair now takes the wires off the nets at the three scan pins
+where its router had stopped on DRT-1231 on the seventh and twelfth days
+(``flow/dsu_partition/eco_unroute_pins.txt``) before the router's first
+pass, and keeps the restart for any other pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - routed repair
+     - 3,759 s
+     - the same 11 cells and 24 nets as before; the router ran its four
+       passes without a stop: 2,227, 1,797, 1,790 and 26 violations (17 min
+       31 s, 17 min 33 s, 11 min 48 s, 9 min 56 s), 21.8 GB peak; the 26:
+       10 metal spacing on M3, 2 shorts (M2, M4) and 14 rechecks; after
+       extraction setup +4.6 ps at SS and hold +4.3 ps at FF
+   * - final stage
+     - 276 s
+     - setup +4.6 ps at SS, hold +6.8 ps at FF in func; 47,076 cells, 57.3%
+       (``final_report.txt``)
+   * - views
+     - 574 s
+     - the LEF is byte for byte the one written from the tree stage for the
+       twelfth day's top trials; the Liberty views differ (the clock pin's
+       capacitance at SS is 21.3 fF, against 30.6 fF from the tree stage)
+
 Twelfth day: rebuild from a clean build folder
 ----------------------------------------------
 

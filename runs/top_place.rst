@@ -8,6 +8,44 @@ north row MX, 10 um channels), and places the spine logic. Timing is at SS
 with scan flops, clock gates, 5% derates and 27 ps of setup uncertainty on an
 ideal clock, with the partition timed by its Liberty view.
 
+Thirteenth day: half density over the inner partitions' pins
+-------------------------------------------------------------
+
+Trial B's first detailed-route iteration (top route record) left 10,623 of
+the 33,802 markers of its report in x = 320 to 380 um, over the spine's whole
+height. Read from B's global-route guides (a scratch script), the spine's
+horizontal layers there carry the most: 1,555 M2, 1,417 M4 and 939 M6 guides
+cross x = 340 um, against 968, 1,128 and 748 at x = 300 um and 1,266, 1,212
+and 758 at x = 440 um. The data pins of ``u_part1`` and ``u_part5`` lie at
+x = 268 to 400 um and those of ``u_part2`` and ``u_part6`` at 488 to 620 um,
+so the centre box's west and east thirds stand over them, and every wire of
+those pins enters the spine there.
+
+Trial C (``trial13`` worktree, not merged) placed the centre box's cells at
+half the density over those pin ranges and the rest in the 88 um between
+them, from B's floorplan and views, on 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement report)
+     - B
+     - C
+   * - setup at SS, ideal clock
+     - -6.1 ps, TNS -82.2 ps
+     - -4.3 ps, TNS -57.6 ps
+   * - global route of the placement report
+     - overflow 3,032 (M2 1,267, M4 1,032, M6 608), 3,126,535 um
+     - overflow 3,520 (M2 1,454, M4 1,487, M6 514), 3,179,878 um
+   * - its overflow by x, 40 um steps from 320 um (read from the map)
+     - 1,233, 660, 11, 3, 147, 600
+     - 1,129, 1,024, 125, 80, 377, 557
+
+C moved the overflow towards the middle and added to it, so it was stopped
+after placement. The demand at a cut follows the wires that cross it, and
+packing the box's cells closer moves those wires without shortening them.
+The flow keeps B's boxes.
+
 Twelfth day: the unit boxes' spreading
 --------------------------------------
 

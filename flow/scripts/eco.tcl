@@ -175,6 +175,11 @@ while {[catch {detailed_route {*}$route_args} message]} {
     }
     unroute_pin $pin
 }
+# The router's last count, from its marker report, goes into the log: the stage
+# does not judge it, sign-off's routing and LVS checks do.
+set channel [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts "eco: the router left [regexp -all -line {^violation type:} [read $channel]] violations"
+close $channel
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
