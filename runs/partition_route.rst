@@ -34,6 +34,54 @@ pass, and keeps the restart for any other pin.
        twelfth day's top trials; the Liberty views differ (the clock pin's
        capacitance at SS is 21.3 fF, against 30.6 fF from the tree stage)
 
+``make signoff-partition`` on this build (``signoff run
+signoff/dsu_partition.toml -j 8``, out folder ``build/signoff/dsu_partition``,
+06:58 UTC, 31 minutes):
+
+.. code-block:: text
+
+   FAIL  routing      4 of 8 items passed
+         fail rules/Metal_Spacing/M3: VDD and _16308_ at 131.065 52.094 um
+         fail rules/Short/M2: u_queue.g_entry[0].u_entry.enable and
+              u_queue.g_entry[4].u_entry.g_group[6].gated_clk at 146.983 83.745 um
+         fail rules/Short/M4: VSS and u_queue.g_entry[4].u_entry.g_group[6].gated_clk
+              at 147.126 83.712 um
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: VSS to u_queue.g_entry[0].u_entry.enable to
+              u_queue.g_entry[4].u_entry.g_group[6].gated_clk
+   SIGNOFF FAIL dsu_partition (not signed off): 27 passed; failed: routing, lvs
+
+Every other check passed, slack (72 of 72), electrical, clocks, power, IR,
+DRC, gate simulation, bench, coverage and mutants among them. The three
+markers are among the 26 that the repair's router left when it stopped after
+its fourth pass, so the router now stops after its eleventh
+(``DETAILED_ROUTE_END_ITERATION=10``), and the stage logs the count that it
+leaves.
+
+The stage ran again from the routed database in a copy of the build folder
+(``make partition-abstract FLOW_BUILD=...``, 8 threads, 07:14 UTC, beside a
+CI rehearsal for its first 15 minutes). Its first four passes repeated the
+counts above, and the fifth took the 26 to none in 55 s; five passes in 57
+minutes, 21.8 GB peak, 3,791 s for the stage. Setup (+4.6 ps at SS), hold
+(+4.3 ps at FF, +6.8 ps in func) and the cell count are those of the first
+run, the LEF is the same, and the Liberty views differ from the first run's
+in the fourth decimal of a few values (348.70856 against 348.70840 ps for one
+arc), enough to change the top's stage keys.
+
+``make signoff-partition`` on it (``signoff run signoff/dsu_partition.toml
+-j 8``, 08:40 UTC, 34 minutes beside the top's flow on 8 threads), excerpt
+``excerpts/dsu_partition_signoff_day13.txt``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsu_partition: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Its figures (``report.json``): setup +4.6 ps at SS and hold +6.8 ps at FF
+in func, capture and mbist; 0 router violations and 0 DRC violations; static
+drop 0.345% (2.41 mV); port-register skew 23.0 ps; clock slew 51.3 ps; 47,076
+cells at 57.3%; lines and branches 100%, mutants 100% and 90% of control.
+
 Twelfth day: rebuild from a clean build folder
 ----------------------------------------------
 

@@ -425,6 +425,41 @@ router's count, and area is the core in um2.
      - 0 after detailed route
      - 21,549
      - ``partition_route.rst``
+   * - thirteenth day, routed repair of the twelfth day's build, router
+       stopped after four passes, nets at the three known DRT-1231 pins
+       unrouted first; final stage, views, sign-off
+     - partition
+     - sign-off (SIGNOFF FAIL: routing and lvs, on the router's last
+       violations)
+     - +4.6
+     - 0
+     - +6.8 (func)
+     - 0
+     - 26 after the repair's fourth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - thirteenth day, the same repair with the router stopped after eleven
+       passes; final stage, views, sign-off
+     - partition
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - thirteenth day, trial C: centre box at half density over the inner
+       partitions' pins
+     - top
+     - placed
+     - -4.3
+     - -57.6
+     - -43.4 (ideal clock)
+     - 3,520 (placement report's route)
+     - not run
+     - 267,795
+     - ``top_place.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.
