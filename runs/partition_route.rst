@@ -80,7 +80,10 @@ arc), enough to change the top's stage keys.
 Its figures (``report.json``): setup +4.6 ps at SS and hold +6.8 ps at FF
 in func, capture and mbist; 0 router violations and 0 DRC violations; static
 drop 0.345% (2.41 mV); port-register skew 23.0 ps; clock slew 51.3 ps; 47,076
-cells at 57.3%; lines and branches 100%, mutants 100% and 90% of control.
+cells at 57.3%, SLVT 10.5% of cells; lines and branches 100%, mutants
+100% and 90% of control. The shift variant (``make signoff-partition-shift``,
+``signoff run signoff/dsu_partition_shift.toml --only power,ir``) passed its
+two checks: 33.9 mW and a drop of 0.207% in scan shift at 200 MHz.
 
 Twelfth day: rebuild from a clean build folder
 ----------------------------------------------

@@ -19,12 +19,13 @@ routed to the end so far.
 
 The layout is not signed off.
 
-- `dsu_partition` passed its sign-off on the present RTL on the eighth day
-  (SIGNOFF PASS, 29 checks; `runs/partition_input_path.rst`). On the twelfth
-  day it was rebuilt from an empty build folder with the routed repair's
-  router now stopped after four passes. That build repeated the earlier
-  figures up to the routed repair, and had not reached its final stage or
-  sign-off when this state was recorded (`runs/partition_route.rst`).
+- `dsu_partition` passes its sign-off on the present RTL (SIGNOFF PASS, 29
+  checks), rebuilt from an empty build folder on the twelfth and thirteenth
+  days: setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
+  (`runs/partition_route.rst`). Its routed repair now takes the wires off the
+  nets at three scan pins where its router used to stop, and stops its router
+  after eleven passes; stopped after four, it left two shorts that sign-off's
+  routing and LVS checks failed.
 - `dsu_top` has been routed to GDS only on the RTL of 7afbc1e, whose sign-off
   run missed setup by 385 ps and hold, slew, clock skew and flat timing as
   well (`runs/signoff.rst`). The RTL has changed since on the reason of those
@@ -62,22 +63,22 @@ unless a row says otherwise.
 | samples per cycle, workload | at least 32 | 32.000 | bench `test=workload`, `runs/function.rst` |
 | partition blocks per cycle | at least 0.5 | 0.500 | bench `test=partition_peak` |
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
-| setup at SS, partition (routed, sign-off) | slack at least 0 | +4.2 ps in func, capture and mbist (SIGNOFF PASS, seventh and eighth days); twelfth-day rebuild: +5.1 ps by the routed repair's estimate before it routes again | `runs/partition_input_path.rst`, `runs/partition_route.rst` |
-| hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, seventh and eighth days); twelfth-day rebuild: +5.3 ps by the same estimate | `runs/partition_input_path.rst`, `runs/partition_route.rst` |
+| setup at SS, partition (routed, sign-off) | slack at least 0 | +4.6 ps in func, capture and mbist (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
+| hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -130.0 ps on 398 endpoints after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
 | hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -43.0 ps on `u_collector.u_port0.taken` after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
 | partition utilization | 54% | 57% after repair at global route with a 10 ps hold margin (12,330 um2) | `runs/partition_input_path.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
-| SLVT share | at most 35% of cells | partition 6.2%, top 10.6% (routed) | `runs/own_checks.rst` |
-| port-register skew | within 45.5 ps | partition 23.7 ps (sign-off clocks check, sixth day); partition port registers in the top -82.9 to +54.2 ps from the top's mean (RTL 7afbc1e) | `runs/partition_input_path.rst`, `runs/own_checks.rst` |
+| SLVT share | at most 35% of cells | partition 10.5% (thirteenth-day rebuild), top 10.6% (routed, RTL 7afbc1e) | `runs/partition_route.rst`, `runs/own_checks.rst` |
+| port-register skew | within 45.5 ps | partition 23.0 ps (sign-off, thirteenth-day rebuild); partition port registers in the top -82.9 to +54.2 ps from the top's mean (RTL 7afbc1e) | `runs/partition_route.rst`, `runs/own_checks.rst` |
 | scan chain balance | within 2% at each level | partition 1.0017, top 1.0009, concatenated 1.0001; every chain shifts on the routed netlists in both configurations (RTL 7afbc1e) | `runs/own_checks.rst` |
-| static IR, partition share | at most 0.4% at peak | 0.345% (sign-off, sixth day) | `runs/partition_input_path.rst` |
+| static IR, partition share | at most 0.4% at peak | 0.345% (sign-off, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | static IR, top share | at most 2.0% at peak | 1.74% on VDD and 1.65% on VSS on the workload and in shift (RTL 7afbc1e) | `runs/signoff.rst`, `runs/top_grid.rst` |
 | BIST through the TAP on the netlist | all 32 macros pass, stuck bit named | pass on the routed netlists (RTL 7afbc1e) | `runs/own_checks.rst` |
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.63% and 99.55% | `runs/function.rst` |
 | mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 27 and 20 | `runs/function.rst` |
-| cells, partition | 26,000 planned, 52,000 ceiling | 38,057 synthesized, 46,856 routed | `runs/signoff.rst` |
+| cells, partition | 26,000 planned, 52,000 ceiling | 40,670 synthesized (sign-off count), 47,076 routed (thirteenth-day rebuild) | `runs/partition_route.rst` |
 | cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 55,963 placed on the present RTL (twelfth-day trial) | `runs/top_route.rst`, `runs/top_place.rst` |
 
 ## Using it
