@@ -46,6 +46,33 @@ after placement. The demand at a cut follows the wires that cross it, and
 packing the box's cells closer moves those wires without shortening them.
 The flow keeps B's boxes.
 
+Thirteenth day: the flow's own top on the routed partition's views
+-------------------------------------------------------------------
+
+``make top-grt`` (8 threads, 08:40 UTC) from the floorplan on the views that
+the thirteenth day's partition build wrote, with B's boxes (the flow of
+85b4473 and after); its placement report (``placed_report.txt``, picture
+``dsu_top_placed_day13.png``, the flow's picture resized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - thirteenth day
+   * - stage times
+     - floorplan 117 s, global placement 1,274 s, placement 841 s
+   * - cells
+     - 55,949 (9,877 um2), 13,176 sequential, 12,569 scan flops; SLVT 4.6%
+   * - setup at SS, ideal clock
+     - -4.4 ps, TNS -37.1 ps
+   * - hold at FF, ideal clock
+     - -40.4 ps
+   * - global route of the placement report
+     - overflow 3,221 (M2 1,304, M4 1,210, M6 623), 3,126,688 um
+
+The figures stand within noise of trial B's, whose partition views came
+from the tree stage.
+
 Twelfth day: the unit boxes' spreading
 --------------------------------------
 

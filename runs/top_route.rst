@@ -1,6 +1,52 @@
 Top clock tree, routing and GDS
 ===============================
 
+Thirteenth day: the flow's own top on the routed partition's views
+-------------------------------------------------------------------
+
+``make top-grt`` (8 threads, from 08:40 UTC; placement in the top placement
+record) on the views of the thirteenth day's partition, whose sign-off
+passes. The flow is trial B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - thirteenth day
+     - twelfth day, trial B (tree-stage partition views)
+   * - tree stage, after its repair
+     - 1,080 s; setup -151.1 ps on 637 endpoints, the worst at the enables
+       of the slot clock gates' local copies; hold -53.4 ps on
+       ``u_collector.u_port0.taken`` after 1,105 buffers
+     - 1,069 s; -74.6 ps on 412 endpoints, hold -55.9 ps after 554 buffers
+   * - global route
+     - overflow 163 (M6 125, M4 31, M3 6, M5 1), 3,100,192 um; 988 slew
+       misses, 716 buffers and 237 resized cells (1,115 s)
+     - overflow 141, 3,107,995 um; 987 slew misses, 787 buffers
+
+The tree stage's worst path is a clock crossing: ``u_ahb.request_offset[0]``
+(``hclk``) to the enable of ``u_distributor.gen_slot[6]``'s clock gate copy
+``u_cell_local6``, 931 ps against the crossing's bound of one core period
+(909 ps, ``-ignore_clock_latency``), with a slew of 685 ps at the enable.
+The tree stage repairs no slew; the repair at global route does.
+
+The stage passed in 3,985 s (B's took 1,924 s). Its setup repair spent most
+of the difference on the worst endpoint, where it moved nothing for about a
+thousand passes, and ended at -124.8 ps on 571 endpoints; the hold repair
+ended at -42.8 ps on ``u_collector.u_port0.taken`` from ``res0_ready``. The
+stage's report (``5_global_route.rpt``) names the worst setup path:
+``u_stage_west.bist_write`` to ``u_part4``'s ``mbist_cmd_write`` pin,
+-125.0 ps, where B's was the reset copy into a slot clock gate. The west
+stage stands at x = 180 to 240 um and the partition's test pins at its west
+short edge, near x = 10 um, and the partition's slow view asks 158 to 215
+ps of hold on its MBIST inputs (``mbist_active``: setup -85.6 to -124.6 ps,
+hold 157.8 to 214.6 ps across the table), so hold buffers and the 200 um to
+the pin share one cycle. Neither class has been worked on.
+
+The stage wrote ``5_1_grt.odb`` and its stamp, so the next run of ``make
+top-final`` on this build folder starts at detailed routing. Detailed routing
+started at 10:42 UTC on 14 threads (``make top-route``).
+
 Twelfth day
 -----------
 

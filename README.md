@@ -33,17 +33,16 @@ The layout is not signed off.
   `u_stage_east`), five-entry input queues and collector buffers, clock gates
   of at most 32 flops, pin registers in the partition and result stages at
   the top (`doc/design_review.rst`).
-- On the present RTL the top has reached global route, but no detailed route
-  of it has finished within a session. The first detailed-route iteration
-  left 60,914 violations in 52 minutes on 14 threads on the tenth day, most
-  of them in the centre box where the sample buses meet the distributor's
-  entries. The unit boxes had left the centre box's cells on a diagonal band,
-  up to 86% of a 10 x 10 um bin. A twelfth-day trial that spreads each box
-  in columns got 49,467 violations in 39 minutes on 10 threads, three
-  quarters of them still in the centre box, most at its west edge
-  (`runs/top_place.rst`, `runs/top_route.rst`). The flow now spreads the boxes so
-  (`flow/scripts/top_regions.tcl`); the flow's own top build has not run with
-  it on the routed partition's views.
+- On the present RTL the flow's own top build has reached global route on
+  the signed-off partition's views (thirteenth day, `runs/top_route.rst`):
+  overflow 163, setup -124.8 ps on 571 endpoints (the MBIST command from the
+  west stage to `u_part4`'s test pins), hold -42.8 ps on
+  `u_collector.u_port0.taken`. No detailed route of the top has finished
+  within a session: the first iteration left 49,467 to 60,914 violations in
+  earlier trials, most of them at the centre box's west edge, where the
+  spine's horizontal layers carry the most guides and the data pins of
+  `u_part1` and `u_part5` enter (`runs/top_place.rst`). Packing the box's
+  cells away from those pins moved the overflow without reducing it.
 - The top routes signals on M2 to M7 and clock nets on M4 to M7. The
   floorplan check reads the layers stored in the global-route database.
 - Every bench run passes at both levels on the present RTL, with coverage and
@@ -65,8 +64,8 @@ unless a row says otherwise.
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | +4.6 ps in func, capture and mbist (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -130.0 ps on 398 endpoints after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -43.0 ps on `u_collector.u_port0.taken` after the repair at global route (twelfth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -124.8 ps on 571 endpoints after the repair at global route (thirteenth day, the flow's own build) | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -42.8 ps on `u_collector.u_port0.taken` after the repair at global route (thirteenth day) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
 | partition utilization | 54% | 57% after repair at global route with a 10 ps hold margin (12,330 um2) | `runs/partition_input_path.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
@@ -79,7 +78,7 @@ unless a row says otherwise.
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.63% and 99.55% | `runs/function.rst` |
 | mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 27 and 20 | `runs/function.rst` |
 | cells, partition | 26,000 planned, 52,000 ceiling | 40,670 synthesized (sign-off count), 47,076 routed (thirteenth-day rebuild) | `runs/partition_route.rst` |
-| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 55,963 placed on the present RTL (twelfth-day trial) | `runs/top_route.rst`, `runs/top_place.rst` |
+| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 55,949 placed on the present RTL (thirteenth day) | `runs/top_route.rst`, `runs/top_place.rst` |
 
 ## Using it
 
