@@ -463,12 +463,13 @@ router's count, and area is the core in um2.
    * - thirteenth day, the flow's own top build on the signed-off
        partition's views (flow of trial B)
      - top
-     - placed; tree, after repair; global route
+     - placed; tree, after repair; global route; first detailed-route
+       iteration
      - -4.4 placed, -151.1 at the tree stage, -124.8 at global route
      - -37.1 placed; -37,285.3 and -33,929.7 (repairs' figures)
      - -40.4 placed (ideal clock), -53.4 and -42.8 (repairs' figures)
      - 3,221 (placement report's route), 163 at global route
-     - DRT_PLACEHOLDER
+     - 48,137 after the first iteration (14 threads, 22 min 29 s)
      - 267,795
      - ``top_place.rst``, ``top_route.rst``
 

@@ -45,7 +45,13 @@ the pin share one cycle. Neither class has been worked on.
 
 The stage wrote ``5_1_grt.odb`` and its stamp, so the next run of ``make
 top-final`` on this build folder starts at detailed routing. Detailed routing
-started at 10:42 UTC on 14 threads (``make top-route``).
+started at 10:42 UTC on 14 threads (``make top-route``). Its first iteration
+left 48,137 violations in 22 min 29 s, 24.6 GB at peak (16,221, 17,546,
+30,145 and 36,335 at 20%, 30%, 60% and 80% of its workers), against B's
+49,467 in 39 minutes on 10 threads; shorts and end-of-line keep-outs on M2
+to M4 lead again (M2 4,203 shorts and 6,864 keep-outs, M4 3,444 and 4,006).
+The second iteration had reached 10% of its workers (47,391) when the work
+landed, which stopped the run.
 
 Twelfth day
 -----------

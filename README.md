@@ -38,11 +38,12 @@ The layout is not signed off.
   overflow 163, setup -124.8 ps on 571 endpoints (the MBIST command from the
   west stage to `u_part4`'s test pins), hold -42.8 ps on
   `u_collector.u_port0.taken`. No detailed route of the top has finished
-  within a session: the first iteration left 49,467 to 60,914 violations in
-  earlier trials, most of them at the centre box's west edge, where the
-  spine's horizontal layers carry the most guides and the data pins of
-  `u_part1` and `u_part5` enter (`runs/top_place.rst`). Packing the box's
-  cells away from those pins moved the overflow without reducing it.
+  within a session: its first iteration left 48,137 violations in 22
+  minutes on 14 threads (49,467 to 60,914 in earlier trials). Most of them
+  lie at the centre box's west edge, where the spine's horizontal layers
+  carry the most guides and the data pins of `u_part1` and `u_part5` enter
+  (`runs/top_place.rst`). Packing the box's cells away from those pins moved
+  the overflow without reducing it.
 - The top routes signals on M2 to M7 and clock nets on M4 to M7. The
   floorplan check reads the layers stored in the global-route database.
 - Every bench run passes at both levels on the present RTL, with coverage and
