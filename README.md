@@ -39,8 +39,9 @@ The layout is not signed off.
   west stage to `u_part4`'s test pins), hold -42.8 ps on
   `u_collector.u_port0.taken`. No detailed route of the top has finished
   within a session: its first iteration left 48,137 violations in 22
-  minutes on 14 threads (49,467 to 60,914 in earlier trials). Most of them
-  lie at the centre box's west edge, where the spine's horizontal layers
+  minutes on 14 threads (49,467 to 60,914 in earlier trials). Where this
+  run's markers lie was not read; in the twelfth-day trial most of them lay
+  at the centre box's west edge, where the spine's horizontal layers
   carry the most guides and the data pins of `u_part1` and `u_part5` enter
   (`runs/top_place.rst`). Packing the box's cells away from those pins moved
   the overflow without reducing it.
