@@ -37,8 +37,9 @@ Clocks and resets
 ``rst_n`` and ``hresetn`` each pass through a two-stage synchronizer in their
 own domain and then act as synchronous resets, so each needs at least four
 edges of its clock while low. After a core reset the partitions walk their tag
-RAMs: ``l2_link_active`` rises on the 266th ``clk`` edge after ``rst_n`` rises at
-the pin, and ``smpN_ready`` does not rise before it. ``tap_trst_n`` clears the TAP controller, the
+RAMs: ``l2_link_active`` rises on the 265th ``clk`` edge after ``rst_n`` rises at
+the pin, and L2 first samples it high on the 266th. ``smpN_ready`` does not rise
+before it. ``tap_trst_n`` clears the TAP controller, the
 instruction register, the scan configuration and the BIST request directly,
 because IEEE 1149.1 requires the TAP to reset while ``tck`` is stopped.
 
@@ -653,8 +654,9 @@ are 128 bits, with sample i of the quadrant in bits [8i+7:8i].
      - as evict
 
 An evict message is sent only for a dirty tile owned here. A tile becomes
-dirty when a block applies a stencil operation other than keep, with a nonzero
-write mask, to a covered sample, even if no value changes. A spill carries the
+dirty when a block with the stencil test enabled applies a stencil operation
+other than keep, with a nonzero write mask, to a covered sample, even if no value
+changes. A spill carries the
 tile's stencil state after the block that made it non-planar, that block's
 quadrant, depths and depth write mask (covered samples that passed both tests),
 and the old plane. In the tag word of a fill the dirty bit and the raw slot are
