@@ -1,6 +1,50 @@
 Top clock tree, routing and GDS
 ===============================
 
+Fourteenth day: slews at the partition inputs
+---------------------------------------------
+
+Read on the thirteenth day's global-route database (``5_1_grt.odb``) by a
+scratch script outside the flow, in the flow's environment on one thread,
+with the parasitics estimated from the global routes
+(``estimate_parasitics -global_routing``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - cause
+   * - ``u_stage_west.bist_write`` to ``u_part4/mbist_cmd_write``
+     - -125.0 ps
+     - a BUFx5 (fanout 2, 59.6 fF) drives 200 um of unbuffered wire, 308 ps
+       of wire delay and 929.7 ps of slew at the pin, where the partition's
+       slow view asks 192.3 ps of setup
+   * - ``u_stage_west.bist_address[4]`` to ``u_part4``
+     - -122.6 ps
+     - the same net class
+   * - ``u_reset.gen_unit_stage[3].u_stage.u_cell`` to the slot clock gate
+       copy ``u_cell_local4``
+     - -119.2 ps
+     - not read further
+
+Cause of the first two: the partition's Liberty views carried no
+``max_transition`` on their pins and no ``default_max_transition``, and the
+library default applies to outputs only in OpenSTA, so the repair at each
+stage of the top's flow saw no slew limit at any partition input, while
+sign-off reads the design flat and holds the partition's first cells to the
+kit's 320 ps. Hold at FF on the same database: ``res1_ready`` to
+``u_collector.u_port1.taken`` -29.9 ps and ``res0_ready`` to
+``u_port0.wait_valid`` -5.2 ps, beside ``u_port0.taken`` at -42.8 ps.
+
+The views now give every input pin the kit's ``default_max_transition``
+(320 ps) as its ``max_transition`` (``flow/scripts/write_abstract.tcl``), so
+the top's repair buffers these nets from placement on. The change alters the
+views and so restarts the top from its floorplan. The detailed route of the
+fourteenth day (started again at detailed routing on 14 threads) and the
+slew count at the partition inputs were stopped by a restart of the machine
+before they ended; no figure of either is recorded.
+
 Thirteenth day: the flow's own top on the routed partition's views
 -------------------------------------------------------------------
 

@@ -254,15 +254,34 @@ proc output_arcs {pin} {
     return $lines
 }
 
+# INPUT SLEW LIMIT
+# Every input pin carries the kit's default_max_transition as its
+# max_transition. The cells behind the pins are held to it inside the
+# partition, but write_timing_model gives the pins no limit, and the
+# library's default applies to outputs only, so the top's repair saw no limit
+# at them: at the top's global route the MBIST command net from the west stage
+# to u_part4 reached 929.7 ps at SS, unbuffered over 200 um, where this
+# view's setup rises to 192.3 ps (Top clock tree, routing and GDS,
+# fourteenth day). A limit that
+# the model already gives a pin is kept where it is tighter.
+set input_slew_limit [expr {[rsz::default_max_slew] * 1e12}]
+if {!($input_slew_limit > 0)} {
+    error "views: the kit gives no default_max_transition"
+}
+
 set channel [open $scratch/clock_[lindex $clock_slews 0].lib]
 set base [split [read $channel] \n]
 close $channel
+if {[lsearch -regexp $base {^\s*time_unit : "1ps";}] < 0} {
+    error "views: the model's time unit is not 1ps"
+}
 set related [get_full_name [lindex $clock_ports 0]]
 set lines {}
 set depth 0
 set templates 0
 set pin ""
 set skip_depth -1
+set limited -1
 foreach line $base {
     set opening [regexp -all {\{} $line]
     set closing [regexp -all {\}} $line]
@@ -310,7 +329,20 @@ foreach line $base {
         set pin ""
     }
     incr depth [expr {$opening - $closing}]
+    if {[regexp {^\s*(pin|bus)\(} $line]} {
+        set limited -1
+    } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+        lappend lines $line "${indent}max_transition : [format %.3f $input_slew_limit];"
+        set limited [expr {[llength $lines] - 1}]
+        continue
+    } elseif {$limited >= 0 && [regexp {^(\s*)max_transition : ([-0-9.e]+);} $line -> indent value]} {
+        lset lines $limited "${indent}max_transition : [format %.3f [expr {min($value, $input_slew_limit)}]];"
+        continue
+    }
     lappend lines $line
+}
+if {[llength [lsearch -all -regexp $lines {^\s*max_transition : }]] == 0} {
+    error "views: no input pin was given a slew limit"
 }
 
 set channel [open $views/$name.lib w]
