@@ -272,7 +272,7 @@ if {!($input_slew_limit > 0)} {
 set channel [open $scratch/clock_[lindex $clock_slews 0].lib]
 set base [split [read $channel] \n]
 close $channel
-if {[lsearch -regexp $base {^\s*time_unit : "1ps";}] < 0} {
+if {[lsearch -regexp $base {^\s*time_unit\s*:\s*"1ps";}] < 0} {
     error "views: the model's time unit is not 1ps"
 }
 set related [get_full_name [lindex $clock_ports 0]]
