@@ -1,6 +1,76 @@
 Top clock tree, routing and GDS
 ===============================
 
+Fifteenth day: the top on views with an input slew limit (trial)
+----------------------------------------------------------------
+
+The machine was new and ``build/`` empty, so the partition was built again
+from synthesis (``make partition-final``, 8 threads, from 12:27 UTC). Beside
+it, a trial build folder took the partition's views from that build's tree
+stage (``ABSTRACT_SOURCE=4_cts``), written by the changed
+``write_abstract.tcl``, and ran the top from synthesis through global route
+(``make top-grt FLOW_BUILD=... TOP_EARLY=1 NUM_CORES=6``, 6 threads, from
+12:49 UTC). The first view run stopped on the script's own check of the
+model's time unit, which read the writer's spacing wrongly; with that
+mended, each view carries 320 ps as ``max_transition`` on its 1,525 input
+pins, the clock among them, and on its 7 input buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifteenth-day trial (views with the limit, tree-stage views)
+     - thirteenth day (routed partition's views, no limit)
+   * - stage times
+     - floorplan 154 s, global placement 869 s, placement 914 s, tree
+       1,135 s, global route 4,583 s (6 threads)
+     - floorplan 117 s, global placement 1,274 s, placement 841 s, tree
+       1,080 s, global route 3,985 s (8 threads)
+   * - placement (``placed_report.txt``)
+     - 60,455 cells (10,590 um2), 70.3% of the core; setup -6.3 ps, TNS
+       -37.6 ps at SS; hold -43.2 ps at FF (ideal clock)
+     - 55,949 cells (9,877 um2); setup -4.4 ps, TNS -37.1 ps; hold
+       -40.4 ps
+   * - tree stage, after its repair (the repair's own figures)
+     - setup -142.7 ps on 880 endpoints; hold -51.9 ps on
+       ``u_collector.u_port0.taken`` after 1,434 buffers
+     - -151.1 ps on 637 endpoints; -53.4 ps after 1,105 buffers
+   * - global route: slew repair
+     - 945 slew misses, 1,403 buffers in 941 nets
+     - 988 misses, 716 buffers
+   * - global route: overflow
+     - 202 (M6 159, M4 31, M3 8, M2 4), 3,186,073 um
+     - 163 (M6 125, M4 31, M3 6, M5 1), 3,100,192 um
+   * - global route: after its repair
+     - setup -87.6 ps on 497 endpoints, the slot clock gate copies'
+       enables; hold -43.7 ps on ``u_collector.u_port0.taken``
+     - setup -124.8 ps on 571 endpoints, ``u_stage_west.bist_write`` to
+       ``u_part4``; hold -42.8 ps on the same register
+
+Read on the trial's ``5_1_grt.odb`` by a scratch script in the flow's
+environment (``estimate_parasitics -global_routing``, SS): 4 partition input
+pins over 320 ps (worst ``u_part5/blk1_data[39]``, 410.6 ps) and 3 other
+pins, against the fourteenth day's 929.7 ps at ``u_part4/mbist_cmd_write``;
+no MBIST path is among the five worst of any group. The five worst
+endpoints of the ``clk`` group are all enables of the slot clock gate
+copies, worst -88.8 ps at
+``u_distributor.gen_slot[6].u_slot.g_group[1].u_icg.u_cell_local4``: the
+path starts at the distributor's reset copy
+(``u_reset.gen_unit_stage[3].u_stage.u_cell``, clock at 819.3 ps), takes
+673 ps after its output through buffers on long wires and the enable's
+OR and NAND terms, and meets a gate whose clock arrives at 655.5 ps after the edge,
+164 ps before the register's, with 71.9 ps of setup on the ICGx5 cell. The
+enable is ``~rst_n | (commit_valid & (commit_slot == g))``, so the unit's
+reset reaches every copy of all eight slot gates. Neither this class nor the
+hold at ``u_collector.u_port0.taken`` (from ``res0_ready``, whose budget
+counts from a register's clock pin, so the ±5% derates of the two clock
+paths of the check are not taken back as reconvergence credit) has been
+worked on.
+
+The views differ from the thirteenth day's, so the top's stages from the
+floorplan on run again in the flow's own build on this day's routed
+partition (``make top-final`` after ``make partition-abstract``).
+
 Fourteenth day: slews at the partition inputs
 ---------------------------------------------
 
