@@ -61,7 +61,13 @@ path starts at the distributor's reset copy
 OR and NAND terms, and meets a gate whose clock arrives at 655.5 ps after the edge,
 164 ps before the register's, with 71.9 ps of setup on the ICGx5 cell. The
 enable is ``~rst_n | (commit_valid & (commit_slot == g))``, so the unit's
-reset reaches every copy of all eight slot gates. Neither this class nor the
+reset reaches every copy of all eight slot gates. Synthesis merged the
+reset term with the commit request's terms (``u_control.u_request_sync``,
+``u_ahb.u_acknowledge_sync``) in an OR3 that the unit boxes place with the
+control logic at x = 72.8 um, so the reset runs west from the distributor's
+reset copy (its first buffer at x = 549.1 um) through three BUFx12f at about
+50 ps each and then back east to the enable's OR5 at x = 315.0 um, beside
+the slot gate copies (x = 320 to 343 um). Neither this class nor the
 hold at ``u_collector.u_port0.taken`` (from ``res0_ready``, whose budget
 counts from a register's clock pin, so the ±5% derates of the two clock
 paths of the check are not taken back as reconvergence credit) has been
