@@ -1,6 +1,42 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Fifteenth day: rebuild on a new machine
+---------------------------------------
+
+The machine was new and ``build/`` empty, so ``make partition-final``
+(8 threads, 12:27 UTC) ran from synthesis on the partition RTL of the
+thirteenth day's sign-off, then ``make partition-abstract``. The first 15
+minutes ran beside a CI rehearsal, and the rest beside a top trial on 6
+threads. Every recorded figure repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, global placement, placement, tree
+     - 104 s, 119 s, 408 s, 289 s, 207 s
+     -
+   * - global route
+     - 510 s
+     -
+   * - detailed route
+     - 5,690 s (1 h 34 min 33 s in the router)
+     - 20,321, 3,420, 2,657, 116, 10 and 0 violations, 20.7 GB peak
+   * - routed repair
+     - 4,035 s
+     - 2,227, 1,797, 1,790, 26 and 0 violations after its five passes
+   * - final stage
+     - 334 s
+     - setup +4.6 ps at SS, hold +6.8 ps at FF in func; 47,076 cells, 57.3%,
+       SLVT 10.5% (``final_report.txt``)
+   * - views
+     - 879 s
+     - each input pin and input bus carries ``max_transition : 320.000``
+       (1,532 in each of the slow and fast views)
+
 Thirteenth day: routed repair, final stage and views
 ----------------------------------------------------
 

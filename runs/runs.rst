@@ -472,6 +472,28 @@ router's count, and area is the core in um2.
      - 48,137 after the first iteration (14 threads, 22 min 29 s)
      - 267,795
      - ``top_place.rst``, ``top_route.rst``
+   * - fifteenth day, partition rebuilt from an empty build folder on a
+       new machine (``make partition-final``, then its views)
+     - partition
+     - final stage and views
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - fifteenth day, trial: the top from synthesis on tree-stage views with
+       the input slew limit (6 threads)
+     - top
+     - placed; tree, after repair; global route
+     - -6.3 placed, -142.7 at the tree stage, -87.6 at global route
+     - -37.6 placed; -39,287.2 and -31,562.1 (repairs' figures)
+     - -43.2 placed (ideal clock), -51.9 and -43.7 (repairs' figures)
+     - 202 at global route
+     - not run
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.
