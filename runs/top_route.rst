@@ -75,7 +75,12 @@ worked on.
 
 The views differ from the thirteenth day's, so the top's stages from the
 floorplan on run again in the flow's own build on this day's routed
-partition (``make top-final`` after ``make partition-abstract``).
+partition (``make top-final`` after ``make partition-abstract``, 8 threads,
+from 15:46 UTC). Its placement (``placed_report.txt``, picture
+``dsu_top_placed_day15.png``, the flow's picture resized): floorplan 131 s,
+global placement 1,268 s, placement 846 s; 60,365 cells (10,586 um2),
+70.3% of the core, SLVT 4.3%; setup -3.6 ps, TNS -19.5 ps at SS and hold
+-40.8 ps at FF on an ideal clock.
 
 Fourteenth day: slews at the partition inputs
 ---------------------------------------------

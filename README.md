@@ -20,9 +20,10 @@ routed to the end so far.
 The layout is not signed off.
 
 - `dsu_partition` passes its sign-off on the present RTL (SIGNOFF PASS, 29
-  checks), rebuilt from an empty build folder on the twelfth and thirteenth
-  days: setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
-  (`runs/partition_route.rst`). Its routed repair now takes the wires off the
+  checks), rebuilt from an empty build folder on a new machine on the
+  fifteenth day with every figure of the thirteenth day's build repeated:
+  setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
+  (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`). Its routed repair now takes the wires off the
   nets at three scan pins where its router used to stop, and stops its router
   after eleven passes; stopped after four, it left two shorts that sign-off's
   routing and LVS checks failed.
@@ -33,11 +34,19 @@ The layout is not signed off.
   `u_stage_east`), five-entry input queues and collector buffers, clock gates
   of at most 32 flops, pin registers in the partition and result stages at
   the top (`doc/design_review.rst`).
-- On the present RTL the flow's own top build has reached global route on
-  the signed-off partition's views (thirteenth day, `runs/top_route.rst`):
-  overflow 163, setup -124.8 ps on 571 endpoints (the MBIST command from the
-  west stage to `u_part4`'s test pins), hold -42.8 ps on
-  `u_collector.u_port0.taken`. No detailed route of the top has finished
+- The partition's timing views give every input pin the kit's 320 ps as
+  its slew limit, so that the top's repair buffers the nets into the
+  partitions; without it, the MBIST command net from the west stage reached
+  `u_part4` at 929.7 ps, unbuffered (`runs/top_route.rst`). On views with the
+  limit, a top trial reached global route with setup -87.6 ps on 497
+  endpoints, all of the worst at the enables of the slot clock gate copies,
+  and hold -43.7 ps on `u_collector.u_port0.taken`, against -124.8 ps on 571
+  endpoints and -42.8 ps on the thirteenth day's views without it (overflow
+  202 against 163). Neither class has been worked on; the records name the
+  cause of each. The flow's own top on the fifteenth day's partition views
+  reached placement (setup -3.6 ps, TNS -19.5 ps, ideal clock,
+  `runs/dsu_top_placed_day15.png`) and its later stages before the work
+  landed. No detailed route of the top has finished
   within a session: its first iteration left 48,137 violations in 22
   minutes on 14 threads (49,467 to 60,914 in earlier trials). Where this
   run's markers lie was not read; in the twelfth-day trial most of them lay
@@ -80,7 +89,7 @@ unless a row says otherwise.
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.63% and 99.55% | `runs/function.rst` |
 | mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 27 and 20 | `runs/function.rst` |
 | cells, partition | 26,000 planned, 52,000 ceiling | 40,670 synthesized (sign-off count), 47,076 routed (thirteenth-day rebuild) | `runs/partition_route.rst` |
-| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 55,949 placed on the present RTL (thirteenth day) | `runs/top_route.rst`, `runs/top_place.rst` |
+| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 60,365 placed on the present RTL with the buffers into the partitions (fifteenth day; 55,949 on the thirteenth) | `runs/top_route.rst`, `runs/top_place.rst` |
 
 ## Using it
 
