@@ -80,7 +80,14 @@ from 15:46 UTC). Its placement (``placed_report.txt``, picture
 ``dsu_top_placed_day15.png``, the flow's picture resized): floorplan 131 s,
 global placement 1,268 s, placement 846 s; 60,365 cells (10,586 um2),
 70.3% of the core, SLVT 4.3%; setup -3.6 ps, TNS -19.5 ps at SS and hold
--40.8 ps at FF on an ideal clock.
+-40.8 ps at FF on an ideal clock. Its tree stage (1,443 s, beside the
+partition's sign-off run and a CI rehearsal): the latency trim levelled the
+clk groups at 840.0 to 862.8 ps and the partitions' registers at 852.8 ps;
+the repair after it ended at setup -93.1 ps on 657 endpoints (worst at
+``u_distributor.gen_slot[6].u_slot.g_group[0].u_icg.u_cell_local2``'s
+enable; StTNS -33,280.5 ps) and hold -43.2 ps on
+``u_collector.u_port1.taken`` after 325 buffers, against -151.1 ps on 637
+endpoints and -53.4 ps after 1,105 buffers on the thirteenth day.
 
 Fourteenth day: slews at the partition inputs
 ---------------------------------------------
