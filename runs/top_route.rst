@@ -68,10 +68,15 @@ control logic at x = 72.8 um, so the reset runs west from the distributor's
 reset copy (its first buffer at x = 549.1 um) through three BUFx12f at about
 50 ps each and then back east to the enable's OR5 at x = 315.0 um, beside
 the slot gate copies (x = 320 to 343 um). Neither this class nor the
-hold at ``u_collector.u_port0.taken`` (from ``res0_ready``, whose budget
-counts from a register's clock pin, so the ±5% derates of the two clock
-paths of the check are not taken back as reconvergence credit) has been
-worked on.
+hold at ``u_collector.u_port0.taken`` has been worked on. That hold path
+(``res0_ready``, BUFx6f, BUFx2, AND3 to ``D``) misses by 43.7 ps at SS on
+the trial's database: its input budget counts from a register's clock pin,
+reached at 695.9 ps on the early path, while the capture clock arrives at
+796.9 ps on the late path, and the report takes back no reconvergence
+credit between them, so the ±5% derates of the two clock paths stand
+against the check. The same endpoint has +76.9 ps of setup, so 44 ps of
+delay on the port's branch would meet both; the repair at global route
+inserted 202 hold buffers elsewhere and left this endpoint where it was.
 
 The views differ from the thirteenth day's, so the top's stages from the
 floorplan on run again in the flow's own build on this day's routed
