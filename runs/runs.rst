@@ -494,6 +494,18 @@ router's count, and area is the core in um2.
      - not run
      - 267,795
      - ``top_route.rst``
+   * - fifteenth day, the flow's own top build on the rebuilt partition's
+       views with the input slew limit
+     - top
+     - placed; tree, after repair; global route not finished when the work
+       landed
+     - -3.6 placed, -93.1 at the tree stage
+     - -19.5 placed; -33,280.5 (repair's figure)
+     - -40.8 placed (ideal clock), -43.2 (repair's figure)
+     - not recorded
+     - not run
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -92,7 +92,12 @@ the repair after it ended at setup -93.1 ps on 657 endpoints (worst at
 ``u_distributor.gen_slot[6].u_slot.g_group[0].u_icg.u_cell_local2``'s
 enable; StTNS -33,280.5 ps) and hold -43.2 ps on
 ``u_collector.u_port1.taken`` after 325 buffers, against -151.1 ps on 637
-endpoints and -53.4 ps after 1,105 buffers on the thirteenth day.
+endpoints and -53.4 ps after 1,105 buffers on the thirteenth day. Its
+global route started at about 16:47 UTC; its slew repair took 1,994 s, and
+its setup repair had reached pass 400 at -114.1 ps on 790 endpoints (the
+slot clock gate copies' enables) when the work landed, which stopped the
+run. The tree stage's database and stamp stay in the build folder, so the
+next ``make top-final`` starts at global route.
 
 Fourteenth day: slews at the partition inputs
 ---------------------------------------------

@@ -45,8 +45,10 @@ The layout is not signed off.
   202 against 163). Neither class has been worked on; the records name the
   cause of each. The flow's own top on the fifteenth day's partition views
   reached placement (setup -3.6 ps, TNS -19.5 ps, ideal clock,
-  `runs/dsu_top_placed_day15.png`) and its later stages before the work
-  landed. No detailed route of the top has finished
+  `runs/dsu_top_placed_day15.png`) and its tree stage (setup -93.1 ps on
+  657 endpoints and hold -43.2 ps after its repair, against -151.1 ps and
+  -53.4 ps on the thirteenth day); its global route had not finished when
+  the work landed. No detailed route of the top has finished
   within a session: its first iteration left 48,137 violations in 22
   minutes on 14 threads (49,467 to 60,914 in earlier trials). Where this
   run's markers lie was not read; in the twelfth-day trial most of them lay
@@ -75,8 +77,8 @@ unless a row says otherwise.
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | +4.6 ps in func, capture and mbist (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -124.8 ps on 571 endpoints after the repair at global route (thirteenth day, the flow's own build) | `runs/signoff.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -42.8 ps on `u_collector.u_port0.taken` after the repair at global route (thirteenth day) | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -124.8 ps on 571 endpoints after the repair at global route (thirteenth day, the flow's own build); -87.6 ps on 497 endpoints at global route on views with the input slew limit (fifteenth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -42.8 ps on `u_collector.u_port0.taken` after the repair at global route (thirteenth day), -43.7 ps on the same register in the fifteenth-day trial | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
 | partition utilization | 54% | 57% after repair at global route with a 10 ps hold margin (12,330 um2) | `runs/partition_input_path.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
