@@ -125,7 +125,7 @@ top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
 # passes and 12 minutes with hold, and left its worst class, the distributor
 # entries' clock-gate enables, where it found it (top clock tree record).
 top_eco_settings := ECO_SETUP_PASSES=300
-top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key) $(top_eco_settings))
+top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/port_hold_pads.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key) $(top_eco_settings))
 top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_eco_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
