@@ -90,7 +90,7 @@ partition_abstract_key := $(call key,flow/scripts/write_abstract.tcl,$(partition
 top_synth_key := $(call key,$(TOP_RTL) $(TOP_CONFIG) $(wildcard constraints/dsu_top/*.sdc),$(TOP_RTL) $(DONT_USE_CELLS) $(NUM_CORES))
 partition_views := $(addprefix $(partition_build)/results/,dsu_partition.lef dsu_partition_slow.lib dsu_partition_fast.lib)
 top_floorplan_key := $(call key,flow/scripts/pre_floorplan.tcl scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl $(wildcard $(partition_views)),$(top_synth_key))
-top_global_place_key := $(call key,flow/scripts/top_pins.tcl flow/scripts/top_post_global_place.tcl flow/scripts/top_regions.tcl scripts/scan_stitch.tcl,$(top_floorplan_key))
+top_global_place_key := $(call key,flow/scripts/top_pins.tcl flow/scripts/top_post_global_place.tcl flow/scripts/top_regions.tcl flow/scripts/top_enable_cone.tcl scripts/scan_stitch.tcl,$(top_floorplan_key))
 top_place_key := $(call key,flow/scripts/post_detail_place.tcl,$(top_global_place_key))
 top_cts_key := $(call key,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/top_pre_cts.tcl flow/scripts/top_clock_tree.tcl flow/scripts/top_post_cts.tcl,$(top_place_key) $(LATE_DONT_USE_CELLS))
 # Repair at global route. The first top's repair there worked on scan-enable

@@ -1,2 +1,3 @@
 source flow/scripts/top_regions.tcl
+source flow/scripts/top_enable_cone.tcl
 source scripts/scan_stitch.tcl
