@@ -506,6 +506,40 @@ router's count, and area is the core in um2.
      - not run
      - 267,795
      - ``top_route.rst``
+   * - sixteenth day, the flow's own top build of 7665ae8 from its tree
+       stage (``make top-final``)
+     - top
+     - global route; detailed route stopped in its second iteration
+     - -108.4 at global route (repair's figure)
+     - -32,321.1 (repair's figure)
+     - -33.95 (repair's figure)
+     - 192
+     - 49,394 after the first iteration (14 threads, 30 min 58 s)
+     - 267,795
+     - ``top_route.rst``
+   * - sixteenth day, trials: slot gate enable cones at the slot gates,
+       without and with copies of shared cells (2 threads)
+     - top
+     - placed; tree, after repair
+     - -21.9 and -12.0 placed; -56.5 and -57.5 at the tree stage
+     - -187.1 and -34.3 placed; -1,394.4 and -784.3 (repairs' EnTNS)
+     - -47.3 and -54.2 (repairs' figures)
+     - not run
+     - not run
+     - 267,795
+     - ``top_route.rst``
+   * - sixteenth day, the flow's own top build of 2afd453 (enable cones
+       at their gates) from its global placement
+     - top
+     - placed; tree, after repair; global route not finished when the work
+       landed
+     - -12.0 placed, -57.5 at the tree stage
+     - -34.3 placed; -784.3 (repair's EnTNS)
+     - -40.6 placed (ideal clock), -54.2 (repair's figure)
+     - not recorded
+     - not run
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

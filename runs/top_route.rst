@@ -1,6 +1,140 @@
 Top clock tree, routing and GDS
 ===============================
 
+Sixteenth day: the flow's own top from global route on
+-------------------------------------------------------
+
+The machine and its build folder stayed from the fifteenth day, so ``make
+top-final`` (commit 7665ae8, 8 threads, detailed route on 14) started at
+global route from that day's tree-stage database at 17:58 UTC.
+
+Global route (``5_1_grt.log``, 4,215 s): the slew repair found 833 misses
+and put 1,258 buffers in 830 nets (2,381 s); the setup repair went from
+-114.1 ps on 790 endpoints to -108.4 ps on 556 (StTNS -32,321.1 ps), the
+worst at the enables of the slot clock gate copies
+(``u_distributor.gen_slot[0].u_slot.g_group[0].u_icg.u_cell_local2``); the
+hold repair put in 53 buffers and left -33.95 ps (TNS -95.5 ps) at
+``u_collector.u_port0.taken``. Overflow 192 (M6 155, M4 26, M3 8, M2 3),
+3,197,120 um, 71% of the core.
+
+Its detailed route started at 19:07 UTC on 14 threads. The first iteration
+left 49,394 violations in 30 min 58 s (peak 24.5 GB): shorts 10,479 (M2
+4,404, M4 3,472, M3 2,449), end-of-line keep-out 14,716 (M2 6,963), metal
+spacing 7,267, cut spacing 2,723, rechecks 7,983; wire 3,060,437 um, M7
+42,532 um of it. The second iteration stood at 28,338 at 60% after 23 min
+37 s when the run was stopped at 20:06 UTC for the enable cone change below:
+it could not have finished within the session, and the next session's
+route starts from the global route of whatever the flow's placement is then.
+The log is kept outside the repository; the figures here are read from it.
+
+Port hold pads
+~~~~~~~~~~~~~~
+
+Read on the fifteenth-day trial's global-route database by a scratch script
+in the flow's environment: every hold miss that the resizer's hold repair
+left began at an input port, the worst ``res0_ready`` to
+``u_collector.u_port0.taken`` (-49.0 ps at SS and -43.6 ps at FF in that
+session's estimate, +83.1 ps of setup at the AND3 input on the port's
+branch). The routed repair of the top (``top_eco.tcl``) now follows each of
+its hold rounds with ``flow/scripts/port_hold_pads.tcl``, which puts delay
+cells on such a path at the input pin nearest the endpoint whose setup slack
+pays for them. On that database it put 39 cells on 47 port endpoints and
+left 12 (worst hold -49.0 to -30.2 ps); the 12 are the result ports'
+``resN_ready`` paths into ``taken``, ``queue_valid``, ``wait_valid`` and
+``read_pointer``, whose setup slack is smaller than the delay that they
+need at FF. Two faults of the first version were found on that database and
+mended: ``insert_buffer`` crashed in the detailed placer (``Opendp
+pointOffMacro``) where that placer had not yet run in the session, so the
+cells are made in the database; and a cell put on a port's own net made
+hold 81 ps worse in the estimate, because the net loses its parasitics when
+it loses a pin, so pins on a port's net are left out.
+
+For the ``resN_ready`` class the cause is the budget and the OCV, not the
+path. Read on the copy trial's tree-stage database (placement estimate, SS,
+a scratch script in the flow's environment): the port budget counts from
+the register nearest the mean clock arrival, which the SDC picks when it is
+read (here ``u_stage_west.u_stream0.g_group[1].value[15]``), reached at
+747.0 ps on the early path; ``u_collector.u_port0.taken`` is reached at
+868.1 ps on the late path. About 80 ps of the 121 ps is the 5% OCV of the
+two clock paths, with no reconvergence credit between a reference pin and a
+capture register, and about 40 ps is skew. With 8 ps of uncertainty and
+4.4 ps of hold time the port's 76 ps through a buffer and the AND3 leave
+-57.3 ps. Padding needs about as much delay again at SS as it gains at FF,
+and the ports' budget of 65% of the period outside leaves about 83 ps of
+setup there, so the pads take this class only part of the way. Not worked
+on further.
+
+Enable cone trials
+~~~~~~~~~~~~~~~~~~
+
+Two placement trials on the slot gate enables, each in a worktree of
+7665ae8 with a trial build folder beside the run (placement read by a
+scratch script with the placement estimate and the flow's clock wire
+setting, ideal clock, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - slot gate enable, latest arrival from the distributor's reset copy
+     - placement setup, TNS
+   * - the flow's own placement (this day's run)
+     - 806.6 ps, +11.4 ps of slack; the path runs to the OR3 at x = 69.2 um
+       and back
+     - -3.6 ps, -19.5 ps
+   * - the control unit in a box of its own west of the centre box
+       (global placement again, 6 threads)
+     - 800.3 ps: the OR3 stayed where global placement put it
+     - -290.2 ps, -4,177.1 ps at ``u_control.flush_tracking``; rejected
+   * - the unnamed cells of each slot gate's enable cone, six levels back,
+       moved to the mean of the gates that they feed after the unit boxes
+       (41 cells, applied to the flow's global placement, 2 threads)
+     - 540.7 ps, +279.2 ps of slack; the OR3 at x = 317.8 um
+     - -21.9 ps, -187.1 ps: the bus-interface crossing into
+       ``u_control.flush_tracking`` (bound to one clk period) runs through
+       cells of the cone and is now 21.9 ps over its bound; -3.4 ps in the
+       clk group
+   * - as the row before, with a copy of each cone cell that also feeds
+       other logic (43 cells moved, 21 of them copies; 2 threads); this is
+       ``flow/scripts/top_enable_cone.tcl``
+     - 537.3 ps, +281.7 ps of slack; the copy of the OR3 beside the gates,
+       the OR3 itself with the control unit
+     - -12.0 ps, -34.3 ps; -1.7 ps at ``u_control.flush_tracking`` in the
+       clk group
+
+The first and the last of the cone trials went on through the tree stage
+(2 threads; the repair's own figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup after the tree stage's repair
+     - hold after it
+   * - the flow's own (fifteenth day, 8 threads)
+     - -93.1 ps on 657 endpoints, EnTNS -19,812.6 ps, the slot gate
+       copies' enables
+     - -43.2 ps after 325 buffers
+   * - cone cells moved, no copies
+     - -56.5 ps on 46 endpoints, EnTNS -1,394.4 ps, the crossing into
+       ``u_control.flush_tracking``
+     - -47.3 ps after 527 buffers
+   * - cone cells moved, shared ones copied
+     - -57.5 ps on 25 endpoints, EnTNS -784.3 ps, ``smp0_data`` into
+       ``u_distributor.fresh0_key[0]``
+     - -54.2 ps after 172 buffers, ``u_collector.u_port0.taken``
+
+The copies went into the flow (commit 2afd453), and the flow's own top ran
+again from its global placement at 20:07 UTC (``make top-final``, 8 threads);
+the trial's global route was not run, since the flow's build runs the same
+change. That build (``placed_report.txt``, the stage logs): global placement
+1,456 s, placement 877 s, 60,392 cells (10,587 um2), 70.3% of the core,
+SLVT 4.3%, setup -12.0 ps and TNS -34.3 ps at SS, hold -40.6 ps at FF
+(ideal clock); tree stage 1,164 s, the trim levelling the clk groups at
+839.6 to 878.8 ps and the partitions' registers at 852.8 ps, its repair
+ending at the trial's figures: setup -57.5 ps on 25 endpoints and hold
+-54.2 ps after 172 buffers. Its global route had not finished when the work landed.
+
 Fifteenth day: the top on views with an input slew limit (trial)
 ----------------------------------------------------------------
 

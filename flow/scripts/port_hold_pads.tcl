@@ -94,6 +94,10 @@ proc pad_port_hold {hold_margin setup_margin {limit 200}} {
     foreach endpoint $endpoints {
         for {set round 0} {$round < 8} {incr round} {
             set path [port_hold_path [get_pins $endpoint]]
+            if {$path eq ""} {
+                lappend left "$endpoint (no hold path found)"
+                break
+            }
             set hold [get_property $path slack]
             if {$hold >= $hold_margin} {
                 break

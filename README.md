@@ -36,26 +36,37 @@ The layout is not signed off.
   the top (`doc/design_review.rst`).
 - The partition's timing views give every input pin the kit's 320 ps as
   its slew limit, so that the top's repair buffers the nets into the
-  partitions; without it, the MBIST command net from the west stage reached
-  `u_part4` at 929.7 ps, unbuffered (`runs/top_route.rst`). On views with the
-  limit, a top trial reached global route with setup -87.6 ps on 497
-  endpoints, all of the worst at the enables of the slot clock gate copies,
-  and hold -43.7 ps on `u_collector.u_port0.taken`, against -124.8 ps on 571
-  endpoints and -42.8 ps on the thirteenth day's views without it (overflow
-  202 against 163). Neither class has been worked on; the records name the
-  cause of each. The flow's own top on the fifteenth day's partition views
-  reached placement (setup -3.6 ps, TNS -19.5 ps, ideal clock,
-  `runs/dsu_top_placed_day15.png`) and its tree stage (setup -93.1 ps on
-  657 endpoints and hold -43.2 ps after its repair, against -151.1 ps and
-  -53.4 ps on the thirteenth day); its global route had not finished when
-  the work landed. No detailed route of the top has finished
-  within a session: its first iteration left 48,137 violations in 22
-  minutes on 14 threads (49,467 to 60,914 in earlier trials). Where this
-  run's markers lie was not read; in the twelfth-day trial most of them lay
-  at the centre box's west edge, where the spine's horizontal layers
-  carry the most guides and the data pins of `u_part1` and `u_part5` enter
-  (`runs/top_place.rst`). Packing the box's cells away from those pins moved
-  the overflow without reducing it.
+  partitions (`runs/top_route.rst`).
+- The flow's own top on the present RTL and partition views (commit
+  7665ae8) reached global route on the sixteenth day: setup -108.4 ps on
+  556 endpoints after the stage's repair, all of the worst at the enables
+  of the slot clock gate copies, hold -33.95 ps at
+  `u_collector.u_port0.taken`, overflow 192 on M2 to M7. Its detailed route
+  left 49,394 violations after its first iteration (31 minutes on 14
+  threads) and was stopped in its second, since it could not finish within
+  the session (`runs/excerpts/dsu_top_route_day16.txt`). No detailed route
+  of the top on the present RTL has finished.
+- Cause of the slot gate class: synthesis merges the distributor's reset
+  term of those enables with the commit request's terms, and the placer put
+  that logic with the control unit at the west edge, so the reset ran 480 um
+  west and 240 um back. The flow now moves each enable cone to its gates
+  after the unit boxes, with a copy of each cell that also feeds other logic
+  (`flow/scripts/top_enable_cone.tcl`, commit 2afd453). With it the tree
+  stage's repair ends at -57.5 ps on 25 endpoints (`smp0_data` into
+  `u_distributor.fresh0_key[0]`) against -93.1 ps on 657, and hold at
+  -54.2 ps against -43.2 ps, both on `u_collector.u_portN.taken`. The
+  flow's own top with it started again from global placement on the
+  sixteenth day: placement -12.0 ps, TNS -34.3 ps (ideal clock), tree stage
+  as above; its global route had not finished when the work landed.
+- The hold misses that the resizer leaves at the top all start at input
+  ports, where the budget counts from the register at the mean clock
+  arrival and the 5% OCV of the two clock paths takes about 80 ps with no
+  reconvergence credit. The top's routed repair now puts delay cells on
+  those paths where setup allows (`flow/scripts/port_hold_pads.tcl`); on a
+  global-route database it took 47 port endpoints to 12. The 12 are the
+  result ports' `resN_ready` paths, whose budget (65% of the period
+  outside) leaves too little setup for the delay they need; they stay
+  listed.
 - The top routes signals on M2 to M7 and clock nets on M4 to M7. The
   floorplan check reads the layers stored in the global-route database.
 - Every bench run passes at both levels on the present RTL, with coverage and
@@ -77,8 +88,8 @@ unless a row says otherwise.
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | +4.6 ps in func, capture and mbist (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -124.8 ps on 571 endpoints after the repair at global route (thirteenth day, the flow's own build); -87.6 ps on 497 endpoints at global route on views with the input slew limit (fifteenth-day trial) | `runs/signoff.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -42.8 ps on `u_collector.u_port0.taken` after the repair at global route (thirteenth day), -43.7 ps on the same register in the fifteenth-day trial | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -108.4 ps on 556 endpoints after the repair at global route (sixteenth day, commit 7665ae8); with the enable cones at their gates (2afd453), -57.5 ps on 25 endpoints after the tree stage's repair; its global route had not finished when the work landed | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -33.95 ps on `u_collector.u_port0.taken` after the repair at global route (sixteenth day, 7665ae8); -54.2 ps on the same register after the tree stage's repair with the enable cones at their gates (2afd453) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
 | partition utilization | 54% | 57% after repair at global route with a 10 ps hold margin (12,330 um2) | `runs/partition_input_path.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
@@ -91,7 +102,7 @@ unless a row says otherwise.
 | coverage | 90% lines and branches | partition 100% and 100%, top 99.63% and 99.55% | `runs/function.rst` |
 | mutants | 85% of 30, 70% of 20 control | partition 30 and 18, top 27 and 20 | `runs/function.rst` |
 | cells, partition | 26,000 planned, 52,000 ceiling | 40,670 synthesized (sign-off count), 47,076 routed (thirteenth-day rebuild) | `runs/partition_route.rst` |
-| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 60,365 placed on the present RTL with the buffers into the partitions (fifteenth day; 55,949 on the thirteenth) | `runs/top_route.rst`, `runs/top_place.rst` |
+| cells, top own logic | 14,000 planned, 28,000 ceiling | 30,957 synthesized, 59,415 routed (RTL 7afbc1e); 60,392 placed on the present RTL with the buffers into the partitions and the enable cone copies (sixteenth day; 55,949 on the thirteenth) | `runs/top_route.rst`, `runs/top_place.rst` |
 
 ## Using it
 
