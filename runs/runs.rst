@@ -531,13 +531,13 @@ router's count, and area is the core in um2.
    * - sixteenth day, the flow's own top build of 2afd453 (enable cones
        at their gates) from its global placement
      - top
-     - placed; tree, after repair; global route not finished when the work
-       landed
-     - -12.0 placed, -57.5 at the tree stage
-     - -34.3 placed; -784.3 (repair's EnTNS)
-     - -40.6 placed (ideal clock), -54.2 (repair's figure)
-     - not recorded
-     - not run
+     - placed; tree, after repair; global route; detailed route stopped
+       by the landing
+     - -12.0 placed, -57.5 at the tree stage, -39.5 at global route
+     - -34.3 placed; -784.3 and -745.0 (repairs' EnTNS)
+     - -40.6 placed (ideal clock), -54.2 and -42.7 (repairs' figures)
+     - 190 at global route
+     - 50,107 after the first iteration (14 threads, 28 min 21 s)
      - 267,795
      - ``top_route.rst``
 

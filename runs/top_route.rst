@@ -18,7 +18,7 @@ hold repair put in 53 buffers and left -33.95 ps (TNS -95.5 ps) at
 3,197,120 um, 71% of the core.
 
 Its detailed route started at 19:07 UTC on 14 threads. The first iteration
-left 49,394 violations in 30 min 58 s (peak 24.5 GB): shorts 10,479 (M2
+left 49,394 violations in 30 min 58 s (peak 24.5 GB): shorts 12,478 (M2
 4,404, M4 3,472, M3 2,449), end-of-line keep-out 14,716 (M2 6,963), metal
 spacing 7,267, cut spacing 2,723, rechecks 7,983; wire 3,060,437 um, M7
 42,532 um of it. The second iteration stood at 28,338 at 60% after 23 min
@@ -133,7 +133,61 @@ SLVT 4.3%, setup -12.0 ps and TNS -34.3 ps at SS, hold -40.6 ps at FF
 (ideal clock); tree stage 1,164 s, the trim levelling the clk groups at
 839.6 to 878.8 ps and the partitions' registers at 852.8 ps, its repair
 ending at the trial's figures: setup -57.5 ps on 25 endpoints and hold
--54.2 ps after 172 buffers. Its global route had not finished when the work landed.
+-54.2 ps after 172 buffers. Its global route (4,265 s,
+``runs/excerpts/dsu_top_grt_day16.txt``): the slew repair found 882 misses
+and put 1,326 buffers in 880 nets; the setup repair went from 452 failing
+endpoints to -39.5 ps on 72 (EnTNS -745.0 ps), against -108.4 ps on 556 on
+7665ae8; the hold repair put in 18 buffers and left -42.7 ps (TNS -142.2
+ps) at ``u_collector.u_port0.taken``; overflow 190 (M6 147, M4 29, M3 8,
+M2 6), 3,204,120 um, 71% of the core.
+
+Read on its ``5_1_grt.odb`` by a scratch script in the flow's environment
+(``estimate_parasitics -global_routing``, worst path of each endpoint),
+the failing endpoints by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst (ps)
+     - endpoints
+   * - ``smpN_data`` into the distributor's entry blocks
+     - -36.6
+     - 9
+   * - ``resN_ready`` into the result ports' output clock gates, their
+       copies, ``queue_valid``, ``write_pointer``, ``read_pointer``,
+       ``output_valid`` and ``wait_valid``
+     - -34.9
+     - 22
+   * - ``smpN_data`` into ``u_distributor.freshN_key`` and the entries'
+       targets
+     - -31.7
+     - 6
+   * - distributor streams to the partitions' ``blkN_data`` pins
+     - -10.6
+     - 25
+   * - the link's evict pin registers to ``l2_evict_data``, its fill spine
+       to the partitions' ``fill_data``
+     - -9.6
+     - 10
+   * - three other register-to-register classes of one or two endpoints,
+       among them one slot gate copy's enable (-2.2)
+     - -6.8
+     - 4
+
+Nine lockup latch inputs stand at 0.0 ps in the same list (the latch
+borrows); the script counts them among its 85.
+
+The slot gate class is down to one endpoint. What is left is mostly the
+ports' own budgets (``smpN_data`` 409 ps and ``resN_ready`` 591 ps
+outside) against the path from the pin to the first register or gate.
+
+Its detailed route started at 22:18 UTC on 14 threads. The first iteration
+left 50,107 violations in 28 min 21 s (peak 25.6 GB), much as on 7665ae8
+(shorts 12,169, end-of-line keep-out 15,202, 7,485 of them on M2); the
+landing stops the run in its second iteration. The global route's stamp
+stays in the build folder, so the next ``make top-final`` starts at
+detailed route.
 
 Fifteenth day: the top on views with an input slew limit (trial)
 ----------------------------------------------------------------

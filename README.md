@@ -57,16 +57,24 @@ The layout is not signed off.
   -54.2 ps against -43.2 ps, both on `u_collector.u_portN.taken`. The
   flow's own top with it started again from global placement on the
   sixteenth day: placement -12.0 ps, TNS -34.3 ps (ideal clock), tree stage
-  as above; its global route had not finished when the work landed.
+  as above; global route -39.5 ps on 72 endpoints after its repair, hold
+  -42.7 ps at `u_collector.u_port0.taken`, overflow 190
+  (`runs/excerpts/dsu_top_grt_day16.txt`). What fails at global route now
+  is mostly the sample and result ports' paths from the pin to the first
+  register or gate under their budgets (`runs/top_route.rst`). Its
+  detailed route started at 22:18 UTC and left 50,107 violations after its
+  first iteration (28 minutes on 14 threads); the landing stops it, and the
+  next `make top-final` starts from this global route.
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
   reconvergence credit. The top's routed repair now puts delay cells on
   those paths where setup allows (`flow/scripts/port_hold_pads.tcl`); on a
-  global-route database it took 47 port endpoints to 12. The 12 are the
-  result ports' `resN_ready` paths, whose budget (65% of the period
-  outside) leaves too little setup for the delay they need; they stay
-  listed.
+  global-route database of the fifteenth-day trial it took 47 port
+  endpoints to 12. The 12 are the result ports' `resN_ready` paths, whose
+  budget (65% of the period outside) leaves too little setup for the delay
+  they need; they stay listed. The script has not yet run in a routed
+  repair.
 - The top routes signals on M2 to M7 and clock nets on M4 to M7. The
   floorplan check reads the layers stored in the global-route database.
 - Every bench run passes at both levels on the present RTL, with coverage and
@@ -88,8 +96,8 @@ unless a row says otherwise.
 | sample-to-mask latency | at most 17 cycles | 17 (outer partitions 16 and 17, inner 14 and 15) | bench `test=latency`, `runs/function.rst` |
 | setup at SS, partition (routed, sign-off) | slack at least 0 | +4.6 ps in func, capture and mbist (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
 | hold, partition (routed, sign-off) | slack at least 0 | +6.8 ps at FF (SIGNOFF PASS, thirteenth-day rebuild) | `runs/partition_route.rst` |
-| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -108.4 ps on 556 endpoints after the repair at global route (sixteenth day, commit 7665ae8); with the enable cones at their gates (2afd453), -57.5 ps on 25 endpoints after the tree stage's repair; its global route had not finished when the work landed | `runs/signoff.rst`, `runs/top_route.rst` |
-| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -33.95 ps on `u_collector.u_port0.taken` after the repair at global route (sixteenth day, 7665ae8); -54.2 ps on the same register after the tree stage's repair with the enable cones at their gates (2afd453) | `runs/signoff.rst`, `runs/top_route.rst` |
+| setup at SS, top (routed, sign-off) | slack at least 0 | -385.3 ps in func (RTL 7afbc1e); present RTL not routed: -108.4 ps on 556 endpoints after the repair at global route (sixteenth day, commit 7665ae8); with the enable cones at their gates (2afd453), -39.5 ps on 72 endpoints after the repair at global route | `runs/signoff.rst`, `runs/top_route.rst` |
+| hold, top (routed, sign-off) | slack at least 0 | -95.9 ps at FF in func, shift -183.2 ps at FF (RTL 7afbc1e); present RTL: -33.95 ps on `u_collector.u_port0.taken` after the repair at global route (sixteenth day, 7665ae8); -42.7 ps on the same register after the repair at global route with the enable cones at their gates (2afd453) | `runs/signoff.rst`, `runs/top_route.rst` |
 | flat timing across the levels (routed) | slack at least 0 | setup -498.9 ps at SS, hold -108.7 ps at SS and -100.7 ps at FF, shift hold -183.2 ps at FF (RTL 7afbc1e) | `runs/own_checks.rst` |
 | partition utilization | 54% | 57% after repair at global route with a 10 ps hold margin (12,330 um2) | `runs/partition_input_path.rst` |
 | top channels | at most 12 um | 9.97 to 10.08 um (routed) | `runs/own_checks.rst` |
