@@ -537,7 +537,7 @@ router's count, and area is the core in um2.
      - -34.3 placed; -784.3 and -745.0 (repairs' EnTNS)
      - -40.6 placed (ideal clock), -54.2 and -42.7 (repairs' figures)
      - 190 at global route
-     - 50,107 after the first iteration (14 threads, 28 min 21 s)
+     - 50,107 after the first iteration (14 threads, 28 min 21 s), 10,929 after the second (39 min 41 s)
      - 267,795
      - ``top_route.rst``
 

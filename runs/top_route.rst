@@ -185,7 +185,8 @@ outside) against the path from the pin to the first register or gate.
 Its detailed route started at 22:18 UTC on 14 threads. The first iteration
 left 50,107 violations in 28 min 21 s (peak 25.6 GB), much as on 7665ae8
 (shorts 12,169, end-of-line keep-out 15,202, 7,485 of them on M2); the
-landing stops the run in its second iteration. The global route's stamp
+second left 10,929 in 39 min 41 s (peak 27.4 GB), and the landing stops
+the run in its third. The global route's stamp
 stays in the build folder, so the next ``make top-final`` starts at
 detailed route.
 

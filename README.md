@@ -63,7 +63,8 @@ The layout is not signed off.
   is mostly the sample and result ports' paths from the pin to the first
   register or gate under their budgets (`runs/top_route.rst`). Its
   detailed route started at 22:18 UTC and left 50,107 violations after its
-  first iteration (28 minutes on 14 threads); the landing stops it, and the
+  first iteration (28 minutes on 14 threads) and 10,929 after its second
+  (40 minutes); the landing stops it, and the
   next `make top-final` starts from this global route.
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
