@@ -237,11 +237,18 @@ $(eval $(call eco_stage,top,$(TOP_CONFIG),$(TOP_RTL),$(top_route_cores),top_eco.
 
 # Each timing view is written from the routed partition in a session with its
 # corner alone: with both loaded, the fast view takes the slow clock-to-output.
+# The three sessions run side by side, each with its own log, scratch folder
+# and Liberty file (only the slow one writes the LEF), and the stage fails if
+# any of them fails.
+abstract_run = $(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run CORNERS=$(1) RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(1)
 $(partition_build)/stamps/abstract.$(partition_abstract_key): | $(partition_build)/stamps/final.$(partition_final_key)
 	$(call stage,dsu_partition,abstract)
-	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run CORNERS=slow RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run CORNERS=fast RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast
-	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL),$(LATE_DONT_USE_CELLS)) run CORNERS=typ RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_typ
+	$(call abstract_run,slow) & slow=$$!; \
+	$(call abstract_run,fast) & fast=$$!; \
+	$(call abstract_run,typ); typ=$$?; \
+	wait $$slow; slow=$$?; wait $$fast; fast=$$?; \
+	echo "views: slow $$slow, fast $$fast, typ $$typ"; \
+	test "$$slow$$fast$$typ" = 000
 	$(call finish,dsu_partition,abstract)
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract
