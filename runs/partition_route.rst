@@ -1,6 +1,50 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Eighteenth day: rebuild on another new machine
+----------------------------------------------
+
+The machine was new again and ``build/`` empty. ``make partition-final``
+(8 threads, 00:12 UTC) ran from synthesis on the RTL of commit 2c2dfdd,
+then ``make partition-abstract``, whose three corner sessions now run side
+by side (commit c155433). The first 17 minutes ran beside a CI rehearsal;
+the rest had the machine to itself. This machine runs the same steps about
+a quarter slower than the fifteenth day's. Every recorded figure repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, global placement, placement, tree
+     - 164 s, 133 s, 456 s, 345 s, 219 s
+     -
+   * - global route
+     - 525 s
+     -
+   * - detailed route
+     - 7,185 s (1 h 54 min 19 s in the router)
+     - 20,321, 3,420, 2,657, 116, 10 and 0 violations (26 min 56 s,
+       34 min 6 s, 30 min 51 s, 18 min 48 s, 3 min 11 s, 23 s), 19.6 GB
+       peak in the router
+   * - routed repair
+     - 5,684 s
+     - 11 new or resized cells, 24 nets routed again; 2,227, 1,797, 1,790,
+       26 and 0 violations after its five passes (1 h 24 min 47 s in the
+       router, 21.4 GB peak); after extraction setup +4.6 ps at SS and hold
+       +4.3 ps at FF
+   * - final stage
+     - 476 s
+     - setup +4.6 ps at SS, hold +6.8 ps at FF in func; 47,076 cells,
+       57.3%, SLVT 10.5% (``final_report.txt``)
+   * - views
+     - 466 s, the three corners side by side
+     - the top's stage keys, which hash the LEF and the slow and fast
+       Liberty views, came out as on the sixteenth day (global route
+       ``7342b4d287842e3c``), so those three files are byte for byte the
+       fifteenth day's
+
 Fifteenth day: rebuild on a new machine
 ---------------------------------------
 

@@ -540,6 +540,17 @@ router's count, and area is the core in um2.
      - 50,107 after the first iteration (14 threads, 28 min 21 s), 10,929 after the second (39 min 41 s)
      - 267,795
      - ``top_route.rst``
+   * - eighteenth day, partition rebuilt from an empty build folder on
+       another new machine (``make partition-final``, then its views)
+     - partition
+     - final stage and views
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -1,6 +1,45 @@
 Top clock tree, routing and GDS
 ===============================
 
+Eighteenth day: the top rebuilt on a new machine
+------------------------------------------------
+
+The seventeenth day's session restarted the detailed route of the sixteenth
+day's global route and was cut by a restart of the workplace about 30
+minutes in; nothing of it is recorded. On the eighteenth day the machine was
+new and ``build/`` empty, so the partition was rebuilt first
+(``partition_route.rst``, eighteenth day) and then ``make top-grt`` (commit
+c155433, 8 threads) from synthesis on its views. The stage keys came out as
+on the sixteenth day (global route ``7342b4d287842e3c``), since the RTL, the
+flow's scripts and the partition's views are the same bytes. The figures
+repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan
+     - 73 s, 165 s
+     -
+   * - global placement
+     - 1,807 s
+     -
+   * - placement (``placed_report.txt``)
+     - 1,267 s
+     - 60,392 cells, 70.3% of the core, SLVT 4.3%; setup -12.0 ps, TNS
+       -34.3 ps at SS, hold -40.6 ps at FF, ideal clock; overflow 3,655 in
+       the placement report's route
+CTS_ROW
+
+This machine runs the steps about a quarter slower than the fifteenth and
+sixteenth days' (``partition_route.rst``). With the partition's 4 h 21 min
+first, the top's global route (4,215 s there) could not finish before the
+landing, so the run was stopped and no route figure is new here. The next
+``make top-final`` starts from the stage after the last stamp that this
+build folder holds.
+
 Sixteenth day: the flow's own top from global route on
 -------------------------------------------------------
 

@@ -21,7 +21,8 @@ The layout is not signed off.
 
 - `dsu_partition` passes its sign-off on the present RTL (SIGNOFF PASS, 29
   checks), rebuilt from an empty build folder on a new machine on the
-  fifteenth day with every figure of the thirteenth day's build repeated:
+  fifteenth day and again on the eighteenth, with every figure of the
+  thirteenth day's build repeated:
   setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
   (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`). Its routed repair now takes the wires off the
   nets at three scan pins where its router used to stop, and stops its router
@@ -64,8 +65,13 @@ The layout is not signed off.
   register or gate under their budgets (`runs/top_route.rst`). Its
   detailed route started at 22:18 UTC and left 50,107 violations after its
   first iteration (28 minutes on 14 threads) and 10,929 after its second
-  (40 minutes); the landing stops it, and the
-  next `make top-final` starts from this global route.
+  (40 minutes); the landing stopped it.
+- The eighteenth day's machine was new and its build folder empty. The
+  partition was rebuilt (4 h 21 min) and the top after it through
+  placement with the same stage keys and figures as on the sixteenth day;
+  the top's global route could not finish before the landing
+  (`runs/top_route.rst`, eighteenth day). The next `make top-final` starts
+  from the last stage that the build folder holds.
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
@@ -122,7 +128,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 874 s in a clean clone by `.ci/run` on this machine beside the partition's routed repair on 8 threads (twelfth day, a6b004d), 1,088 s with the machine to itself (eleventh day) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,006 s in a clean clone by `.ci/run` on this machine beside the partition's synthesis and placement on 8 threads (eighteenth day, 2c2dfdd), 874 s on the twelfth day's machine beside the partition's routed repair (a6b004d) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
