@@ -45,6 +45,13 @@ a quarter slower than the fifteenth day's. Every recorded figure repeated:
        ``7342b4d287842e3c``), so those three files are byte for byte the
        fifteenth day's
 
+``signoff run signoff/dsu_partition.toml -j 6 --out
+build/signoff/dsu_partition`` on this build (04:39 UTC, 65 minutes beside
+the top's flow on 8 threads) gave SIGNOFF PASS with 29 checks passed and
+the fifteenth day's figures: setup +4.6 ps at SS, hold +6.8 ps at FF, drop
+0.345%, port-register skew 23.0 ps, 0 router and 0 DRC violations
+(``excerpts/dsu_partition_signoff_day18.txt``).
+
 Fifteenth day: rebuild on a new machine
 ---------------------------------------
 

@@ -541,9 +541,10 @@ router's count, and area is the core in um2.
      - 267,795
      - ``top_route.rst``
    * - eighteenth day, partition rebuilt from an empty build folder on
-       another new machine (``make partition-final``, then its views)
+       another new machine (``make partition-final``, then its views),
+       and ``signoff run`` on it
      - partition
-     - final stage and views
+     - final stage and views; SIGNOFF PASS
      - +4.6
      - 0
      - +6.8
@@ -551,6 +552,17 @@ router's count, and area is the core in um2.
      - 0 after the repair's fifth pass
      - 21,516
      - ``partition_route.rst``
+   * - eighteenth day, the flow's own top build of c155433 from synthesis
+       on the rebuilt partition's views (``make top-grt``)
+     - top
+     - placed; tree, after repair; global route stopped by the landing
+     - -12.0 placed, -57.5 at the tree stage
+     - -34.3 placed; -784.3 (repair's EnTNS)
+     - -40.6 placed (ideal clock), -54.2 (repair's figure)
+     - not run
+     - not run
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -11,8 +11,8 @@ new and ``build/`` empty, so the partition was rebuilt first
 (``partition_route.rst``, eighteenth day) and then ``make top-grt`` (commit
 c155433, 8 threads) from synthesis on its views. The stage keys came out as
 on the sixteenth day (global route ``7342b4d287842e3c``), since the RTL, the
-flow's scripts and the partition's views are the same bytes. The figures
-repeated:
+flow's scripts and the partition's views are the same bytes. Every figure
+that the sixteenth day recorded for these stages repeated:
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +31,18 @@ repeated:
      - 60,392 cells, 70.3% of the core, SLVT 4.3%; setup -12.0 ps, TNS
        -34.3 ps at SS, hold -40.6 ps at FF, ideal clock; overflow 3,655 in
        the placement report's route
-CTS_ROW
+   * - clock tree (``4_1_cts.log``)
+     - 1,632 s
+     - setup repair -57.5 ps on 25 endpoints (EnTNS -784.3 ps) at
+       ``u_distributor.fresh0_key[0]``; hold repair put in 172 buffers and
+       left -54.2 ps at ``u_collector.u_port0.taken``
 
 This machine runs the steps about a quarter slower than the fifteenth and
 sixteenth days' (``partition_route.rst``). With the partition's 4 h 21 min
-first, the top's global route (4,215 s there) could not finish before the
-landing, so the run was stopped and no route figure is new here. The next
-``make top-final`` starts from the stage after the last stamp that this
-build folder holds.
+first, the top's global route (4,215 s there), which started at 06:00 UTC,
+could not finish before the landing, so it was stopped and no route figure
+is new here. The next ``make top-final`` starts at global route if this
+build folder stays.
 
 Sixteenth day: the flow's own top from global route on
 -------------------------------------------------------

@@ -24,7 +24,8 @@ The layout is not signed off.
   fifteenth day and again on the eighteenth, with every figure of the
   thirteenth day's build repeated:
   setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
-  (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`). Its routed repair now takes the wires off the
+  (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`,
+  `runs/excerpts/dsu_partition_signoff_day18.txt`). Its routed repair now takes the wires off the
   nets at three scan pins where its router used to stop, and stops its router
   after eleven passes; stopped after four, it left two shorts that sign-off's
   routing and LVS checks failed.
@@ -67,8 +68,8 @@ The layout is not signed off.
   first iteration (28 minutes on 14 threads) and 10,929 after its second
   (40 minutes); the landing stopped it.
 - The eighteenth day's machine was new and its build folder empty. The
-  partition was rebuilt (4 h 21 min) and the top after it through
-  placement with the same stage keys and figures as on the sixteenth day;
+  partition was rebuilt (4 h 21 min) and the top after it through its
+  tree stage with the same stage keys and figures as on the sixteenth day;
   the top's global route could not finish before the landing
   (`runs/top_route.rst`, eighteenth day). The next `make top-final` starts
   from the last stage that the build folder holds.
