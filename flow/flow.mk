@@ -203,14 +203,18 @@ $$($(1)_build)/stamps/final.$$($(1)_final_key): | $$($(1)_build)/stamps/$$($(1)_
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS)) run REPORT_STAGE=final RUN_SCRIPT=$$(abspath flow/scripts/report_stage.tcl) RUN_LOG_NAME_STEM=6_own_report
 	$$(call finish,$$($(1)_name),final)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
-$(1)-cts: $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
-$(1)-grt: $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
-$(1)-route: $$($(1)_build)/stamps/route.$$($(1)_route_key)
-$(1)-final: $$($(1)_build)/stamps/final.$$($(1)_final_key)
+.PHONY: $(1)-cts$$($(1)_goal) $(1)-grt$$($(1)_goal) $(1)-route$$($(1)_goal) $(1)-final$$($(1)_goal)
+$(1)-cts$$($(1)_goal): $$($(1)_build)/stamps/cts.$$($(1)_cts_key)
+$(1)-grt$$($(1)_goal): $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
+$(1)-route$$($(1)_goal): $$($(1)_build)/stamps/route.$$($(1)_route_key)
+$(1)-final$$($(1)_goal): $$($(1)_build)/stamps/final.$$($(1)_final_key)
 endef
 partition_name := dsu_partition
 top_name := dsu_top
+# The top's stamps from its floorplan on are made by its *-stage goals, which
+# the top's public goals run in a make of their own (TOP).
+partition_goal :=
+top_goal := -stage
 partition_before_final := eco
 partition_before_final_key := $(partition_eco_key)
 top_before_final := eco
@@ -229,8 +233,8 @@ $$($(1)_build)/stamps/eco.$$($(1)_eco_key): | $$($(1)_build)/stamps/route.$$($(1
 	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$(4)) run RUN_SCRIPT=$$(abspath flow/scripts/$(5)) RUN_LOG_NAME_STEM=5_4_eco $$($(1)_eco_settings)
 	$$(call finish,$$($(1)_name),eco)
 
-.PHONY: $(1)-eco
-$(1)-eco: $$($(1)_build)/stamps/eco.$$($(1)_eco_key)
+.PHONY: $(1)-eco$$($(1)_goal)
+$(1)-eco$$($(1)_goal): $$($(1)_build)/stamps/eco.$$($(1)_eco_key)
 endef
 $(eval $(call eco_stage,partition,$(PARTITION_CONFIG),$(PARTITION_RTL),,eco.tcl))
 $(eval $(call eco_stage,top,$(TOP_CONFIG),$(TOP_RTL),$(top_route_cores),top_eco.tcl))
@@ -295,10 +299,26 @@ $(top_build)/stamps/place.$(top_place_key): | $(top_build)/stamps/global_place.$
 
 $(eval $(call late_stages,top,$(TOP_CONFIG),$(TOP_RTL)))
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan-stage top-place-stage
 top-synth: $(top_build)/stamps/synth.$(top_synth_key)
-top-floorplan: $(top_build)/stamps/floorplan.$(top_floorplan_key)
-top-place: $(top_build)/stamps/place.$(top_place_key)
+top-floorplan-stage: $(top_build)/stamps/floorplan.$(top_floorplan_key)
+top-place-stage: $(top_build)/stamps/place.$(top_place_key)
+
+# The top's keys from its floorplan on hash the partition's views, and make
+# works them out when it reads this file. From a build folder without the
+# views, one make that ran on to the top named the top's stamps with keys of
+# no views, so the next make found none of them and would have run the top
+# again from its floorplan (top route record, nineteenth day). Each public
+# goal of the top therefore has the views made first, and then makes the
+# top's stamps in a make of its own, which reads the views' content.
+# TOP_EARLY=1 takes the views as they stand.
+top_goals := top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: $(top_goals)
+$(top_goals):
+ifneq ($(TOP_EARLY),1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) partition-abstract
+endif
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $@-stage
 
 # CI
 # The partition through global placement, then its constraints, macros and
