@@ -9,6 +9,73 @@ databases (``NETLIST_STAGE=3_place``). Each script failed on its bad input in
 ``tests/cases`` (``make scripts-faults``) on the placed databases of the first
 day; that run was not repeated on the routed ones.
 
+Placed netlists of the present RTL, nineteenth day (trial)
+----------------------------------------------------------
+
+No top of the present RTL has been routed, so the scripts had not yet read
+its netlist. They ran on a trial build folder whose top was placed on
+partition views written from that day's partition tree stage
+(``ABSTRACT_SOURCE=4_cts``; ``make top-place FLOW_BUILD=... TOP_EARLY=1
+NUM_CORES=6``, RTL of commit 9c12380), with the partition's own placed
+database of the same day: ``make scan-shift mbist-netlist flat-sta
+level-checks NETLIST_STAGE=3_place FLOW_BUILD=...`` from 15:12 UTC, and
+``make level-checks`` again on its own after ``flat-sta`` ended the first
+command with its failures (logs outside the repository).
+
+.. code-block:: text
+
+   scan dsu_partition parallel: 12 of 12 chains shift with the map's length and polarity: PASS
+   scan dsu_partition chains: 12 chains of 721 to 722 flops, balance 1.0014 (limit 1.02): PASS
+   scan dsu_top parallel: 104 of 104 chains shift with the map's length and polarity: PASS
+   scan dsu_top top chains: 8 chains of 1571 to 1572 flops, balance 1.0006 (limit 1.02): PASS
+   scan dsu_top concatenated: 96 scan_out ports on no chain held at 0: PASS
+   scan dsu_top concatenated: 8 of 8 chains shift with the map's length and polarity: PASS
+   scan dsu_top concatenated chains: 8 chains of 10225 to 10226 flops, balance 1.0001 (limit 1.02): PASS
+   tap table: 5 instructions of doc/interface.rst against rtl/dsu_top_tap.v and 2 benches: PASS
+   mbist 3_place clean run: done 1 pass 1 refused 0, busy seen 1, fail map 00000000 (none): PASS
+   mbist 3_place stuck bit 0 in mbist_netlist_tb.dut.u_part5.u_mask_ram.u_macro: done 1 pass 0,
+     fail map 00200000 names u_part5 mask/plane RAM (expected 00200000, u_part5 mask/plane RAM): PASS
+   flat sta func SS: worst setup -6.4 ps at u_control.core_idle$_SDFF_PN0_/D: FAIL
+   flat sta shift SS: worst setup 431.8 ps at scan_out[95]: PASS
+   flat sta func FF: worst hold 12.6 ps at u_part0/u_mask_ram.u_macro/wd_in[108]: PASS
+   flat sta shift FF: worst hold 14.4 ps at u_tap.u_status_sync.second[35]$_DFF_P_/D: PASS
+   level dsu_partition 3_place: SLVT share 11.1% (4577 of 41414 cells), limit 35%: PASS
+   level dsu_partition 3_place: utilization 52.6% (cells 6340 um2, taps 53 um2, SRAMs 4916 um2 over 21516 um2 of core), limit 54%: PASS
+   level dsu_top 3_place: SLVT share 4.3% (2601 of 60490 cells), limit 35%: PASS
+   level dsu_top 3_place: channels 9.92 to 10.08 um, limit 12.0 um: PASS
+
+Capture and mbist gave func's figures. So the scan chains shift, and BIST
+through the TAP passes all 32 macros and names the stuck one, on the
+netlists of the RTL that keeps the TAP's update-edge and BIST status
+mends. Flat timing and the skew figures here rest on placement-estimated
+wires and an ideal clock (the level check measures no port-register skew
+before the tree), so they are no routed figures; the flat setup miss is
+the placement's own -6.4 ps. The routed netlists of the present RTL have
+not been read by these scripts.
+
+On the same day's routed partition, ``make scan-shift NETLIST_STAGE=6_final
+SCAN_LEVELS=dsu_partition`` and ``make level-checks NETLIST_STAGE=6_final``
+(17:14 UTC, logs outside the repository):
+
+.. code-block:: text
+
+   port   0 partition chain 0: 722 flops, arrives true (map 597, inverted): FAIL
+   (ports 1 to 11 alike: 721 or 722 flops against the map's 596 or 597)
+   scan dsu_partition parallel: 12 of 12 chains shift with the map's length and polarity: FAIL
+   scan dsu_partition chains: 12 chains of 721 to 722 flops, balance 1.0014 (limit 1.02): PASS
+   level dsu_partition 6_final: SLVT share 10.5% (4934 of 47076 cells), limit 35%: PASS
+   level dsu_partition 6_final: utilization 57.3% (cells 7363 um2, taps 53 um2, SRAMs 4916 um2 over 21516 um2 of core), limit 54%: FAIL
+   level dsu_partition 6_final SS: insertion delay at 1237 port registers 323.7 to 363.5 ps (figures for the top)
+   level dsu_partition 6_final FF: insertion delay at 1237 port registers 200.4 to 229.2 ps (figures for the top)
+   level dsu_top 6_final: no build/flow/dsu_top/results/6_final.odb: FAIL
+
+The routed shift fails because the routed chain map (``doc/chain_map.csv``)
+is still the one written from the routed databases of RTL 7afbc1e, whose
+partition chains were 596 and 597 flops long. ``make chain-map`` reads the
+routed databases of both levels, so the map can be written again only when
+the top of the present RTL is routed; until then the routed scan shift
+fails. The utilization miss is the one listed in the sign-off pending list.
+
 Port-register figures corrected
 -------------------------------
 

@@ -1,6 +1,52 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Nineteenth day: rebuild on a faster machine
+-------------------------------------------
+
+The machine was new again and ``build/`` empty. ``make top-final`` (commit
+9c12380, 8 threads, 14:23 UTC) built the partition from synthesis and
+wrote its views before the top's floorplan. From 14:44 a trial top ran
+beside it in its own build folder on 6 threads (``top_route.rst``,
+nineteenth day). This machine ran the partition's steps in about two thirds
+of the eighteenth day's time, and every recorded figure repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, global placement, placement, tree
+     - 105 s, 116 s, 263 s, 253 s, 167 s
+     -
+   * - global route
+     - 429 s
+     -
+   * - detailed route
+     - 4,904 s (1 h 21 min 29 s in the router)
+     - 20,321, 3,420, 2,657, 116, 10 and 0 violations, 20.2 GB peak
+   * - routed repair
+     - 3,490 s
+     - 11 new or resized cells, 24 nets routed again; 2,227, 1,797, 1,790,
+       26 and 0 violations after its five passes; after extraction setup
+       +4.6 ps at SS and hold +4.3 ps at FF
+   * - final stage
+     - 244 s
+     - setup +4.6 ps at SS, hold +6.8 ps at FF in func; 47,076 cells,
+       57.3%, SLVT 10.5% (``final_report.txt``)
+   * - views
+     - 188 s
+     - the top's global-route key came out as ``7342b4d287842e3c`` again,
+       so the LEF and the slow and fast Liberty views are byte for byte
+       the fifteenth day's
+
+``signoff run signoff/dsu_partition.toml -j 4 --out
+build/signoff/dsu_partition`` on this build (17:14 UTC, 35 minutes
+beside the top's flow on 8 threads and the trial's router on 6) gave
+SIGNOFF PASS with 29 checks passed and the eighteenth day's figures
+(``excerpts/dsu_partition_signoff_day19.txt``).
+
 Eighteenth day: rebuild on another new machine
 ----------------------------------------------
 

@@ -563,6 +563,42 @@ router's count, and area is the core in um2.
      - not run
      - 267,795
      - ``top_route.rst``
+   * - nineteenth day, partition rebuilt from an empty build folder on a
+       faster machine (``make top-final``), and ``signoff run`` on it
+     - partition
+     - final stage and views; SIGNOFF PASS
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - nineteenth day, the flow's own top build of 9c12380 from synthesis
+       on the rebuilt partition's views (``make top-final``)
+     - top
+     - placed; tree, after repair; global route; detailed route stopped
+       at its start
+     - -12.0 placed, -57.5 at the tree stage, -39.5 at global route
+     - -34.3 placed; -784.3 and -745.0 (repairs' EnTNS)
+     - -40.6 placed (ideal clock), -54.2 and -42.7 (repairs' figures)
+     - 190 at global route
+     - not run
+     - 267,795
+     - ``top_route.rst``
+   * - nineteenth day, trial top on the partition's tree-stage views
+       (6 threads)
+     - top
+     - placed; tree; global route; detailed route stopped by a router
+       error in its tenth iteration
+     - -6.4 placed, -60.1 at global route
+     - -76.9 placed; -3,757.1 (repair's EnTNS)
+     - -43.3 placed (ideal clock), -36.6 (repair's figure)
+     - 250 at global route
+     - 97 after the ninth iteration (6 threads, 2 h 42 min); router error
+       in the tenth
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

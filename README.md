@@ -21,11 +21,12 @@ The layout is not signed off.
 
 - `dsu_partition` passes its sign-off on the present RTL (SIGNOFF PASS, 29
   checks), rebuilt from an empty build folder on a new machine on the
-  fifteenth day and again on the eighteenth, with every figure of the
+  fifteenth, eighteenth and nineteenth days, with every figure of the
   thirteenth day's build repeated:
   setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
   (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`,
-  `runs/excerpts/dsu_partition_signoff_day18.txt`). Its routed repair now takes the wires off the
+  `runs/excerpts/dsu_partition_signoff_day18.txt`,
+  `runs/excerpts/dsu_partition_signoff_day19.txt`). Its routed repair now takes the wires off the
   nets at three scan pins where its router used to stop, and stops its router
   after eleven passes; stopped after four, it left two shorts that sign-off's
   routing and LVS checks failed.
@@ -67,12 +68,27 @@ The layout is not signed off.
   detailed route started at 22:18 UTC and left 50,107 violations after its
   first iteration (28 minutes on 14 threads) and 10,929 after its second
   (40 minutes); the landing stopped it.
-- The eighteenth day's machine was new and its build folder empty. The
-  partition was rebuilt (4 h 21 min) and the top after it through its
-  tree stage with the same stage keys and figures as on the sixteenth day;
-  the top's global route could not finish before the landing
-  (`runs/top_route.rst`, eighteenth day). The next `make top-final` starts
-  from the last stage that the build folder holds.
+- The nineteenth day's machine was new and its build folder empty. The
+  partition was rebuilt (2 h 50 min to its views) and signed off again
+  (SIGNOFF PASS, 29 checks), and the top after it through global route,
+  with the sixteenth day's stage keys and figures (`runs/top_route.rst`,
+  nineteenth day). A make from an empty build folder used to name the
+  top's stamps before the partition's views existed, so that the next make
+  would have run the top again; the top's goals now make the views first.
+  The top's detailed route did not run. A trial top on views from the
+  partition's tree stage routed on 6 threads beside it: its router fell
+  from 50,297 violations to 97 in nine iterations (2 h 42 min) and then
+  stopped with a C++ length error in its first "guides tiles" iteration,
+  which merges guide boxes without a bound on their size, so it wrote no
+  routed database (`runs/excerpts/dsu_top_trial_route_day19.txt`). The
+  flow's own route of the top will reach the same kind of iteration, and
+  nothing in the flow prevents the stop yet. The own scripts ran on the
+  placed netlists of the present RTL: the scan chains shift and BIST
+  through the TAP passes (`runs/own_checks.rst`). The routed chain map
+  (`doc/chain_map.csv`) is still that of RTL 7afbc1e, so the routed
+  partition's scan shift fails on its lengths until the top is routed and
+  the map written again. The next `make top-final` starts from the last
+  stage that the build folder holds.
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
@@ -129,7 +145,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 1,006 s in a clean clone by `.ci/run` on this machine beside the partition's synthesis and placement on 8 threads (eighteenth day, 2c2dfdd), 874 s on the twelfth day's machine beside the partition's routed repair (a6b004d) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 796 s in a clean clone by `.ci/run` beside a trial top's detailed route on 6 threads (nineteenth day, 35c06a1), 1,006 s on the eighteenth day's slower machine beside the partition's synthesis and placement on 8 threads (2c2dfdd), 874 s on the twelfth day's machine beside the partition's routed repair (a6b004d) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
