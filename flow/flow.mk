@@ -69,6 +69,7 @@ partition_grt_key := $(call key,,$(partition_cts_key)$(partition_route_settings)
 # The partition's detailed route runs on the flow's thread count, under the
 # key of its global route.
 partition_route_cores := $(NUM_CORES)
+partition_route_hook :=
 partition_route_key := $(partition_grt_key)
 # The routed-database repair recovers what detailed routing took from setup
 # (the hold margin cost 13 ps at SS in the trial) and what it added to slew.
@@ -118,14 +119,20 @@ top_grt_key := $(call key,flow/scripts/top_pre_global_route.tcl flow/scripts/all
 # the third day, and nothing else runs beside it in the top's part of the flow.
 # Its thread count is part of its key, so that it repeats.
 top_route_cores := 14
-top_route_key := $(call key,,$(top_grt_key) $(top_route_cores))
+# The router works on the guides in pieces of at most 16 gcells
+# (flow/scripts/guide_pieces.tcl): on the whole guides, the nineteenth day's
+# trial stopped in its first guides tiles iteration (top route record).
+top_guide_pieces := GUIDE_PIECE_GCELLS=16
+top_route_hook := PRE_DETAIL_ROUTE_TCL=$(abspath flow/scripts/guide_pieces.tcl) $(top_guide_pieces)
+top_route_key := $(call key,flow/scripts/guide_pieces.tcl,$(top_grt_key) $(top_route_cores) $(top_guide_pieces))
 # The top's routed-database repair is the partition's, on the detailed
 # route's thread count: setup, hold and slew misses that routing leaves. Its
 # setup repair stops after 300 passes: the tree stage's repair took 1,700
 # passes and 12 minutes with hold, and left its worst class, the distributor
 # entries' clock-gate enables, where it found it (top clock tree record).
-top_eco_settings := ECO_SETUP_PASSES=300
-top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/port_hold_pads.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key) $(top_eco_settings))
+# Its router works on guides in pieces, as the detailed route's.
+top_eco_settings := ECO_SETUP_PASSES=300 $(top_guide_pieces)
+top_eco_key := $(call key,flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/allow_congestion.tcl flow/scripts/port_hold_pads.tcl flow/scripts/guide_pieces.tcl flow/scripts/eco.tcl flow/scripts/layer_rc.tcl,$(top_route_key) $(top_eco_settings))
 top_final_key := $(call key,flow/scripts/layer_rc.tcl $(wildcard $(partition_build)/results/6_final.gds),$(top_eco_key))
 
 # $(call stage,LEVEL,STAGE) runs before a stage's commands: it drops the stamps
@@ -193,7 +200,7 @@ $$($(1)_build)/stamps/grt.$$($(1)_grt_key): | $$($(1)_build)/stamps/cts.$$($(1)_
 
 $$($(1)_build)/stamps/route.$$($(1)_route_key): | $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
 	$$(call stage,$$($(1)_name),route)
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $$($(1)_route_hook)
 	$$(call finish,$$($(1)_name),route)
 
 $$($(1)_build)/stamps/final.$$($(1)_final_key): | $$($(1)_build)/stamps/$$($(1)_before_final).$$($(1)_before_final_key)
@@ -326,6 +333,22 @@ endif
 .PHONY: ci-partition-place
 ci-partition-place: $(partition_build)/stamps/global_place.$(partition_global_place_key)
 	$(call orfs,dsu_partition,$(PARTITION_CONFIG),$(PARTITION_RTL)) run RUN_SCRIPT=$(abspath flow/scripts/ci_check.tcl) RUN_LOG_NAME_STEM=ci_check
+
+# The piece arithmetic of flow/scripts/guide_pieces.tcl on good spans and on
+# bad pieces, which its check must refuse.
+.PHONY: guide-pieces-test guide-pieces-route-test guide-pieces-route-bad-case
+guide-pieces-test:
+	openroad -no_init -no_splash -exit flow/scripts/guide_pieces_test.tcl
+
+# The flow's small example design routed on whole guides and on pieces must
+# come out the same; with pieces one gcell too wide it must not.
+guide-pieces-route-test:
+	flow/scripts/guide_pieces_route_test.sh build/guide_pieces
+
+guide-pieces-route-bad-case:
+	mkdir -p build
+	GUIDE_PIECES_HOOK=tests/cases/guide_pieces_widened.tcl flow/scripts/guide_pieces_route_test.sh build/guide_pieces_bad > build/guide_pieces_bad.log 2>&1; \
+	cat build/guide_pieces_bad.log; grep -q "FAIL: the routes differ" build/guide_pieces_bad.log
 
 # FLOORPLAN AND SCAN TARGETS
 # $(call check_floorplan,LEVEL,CONFIG,RTL,LOG)
