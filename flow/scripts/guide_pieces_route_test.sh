@@ -16,8 +16,11 @@ out=$(realpath -m "${1:-build/guide_pieces}")
 pieces=${GUIDE_PIECE_GCELLS:-2}
 script=$(realpath "${GUIDE_PIECES_HOOK:-flow/scripts/guide_pieces.tcl}")
 fail() { echo "guide_pieces_route_test: FAIL: $*"; exit 1; }
+# Under make -j the flow's makefile would take the parent's job server and
+# run its steps out of order: it runs alone, one step at a time.
+unset MAKEFLAGS MFLAGS MAKELEVEL
 orfs() {
-    make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG=./designs/asap7/gcd/config.mk \
+    make --no-print-directory -j1 -C "$FLOW_HOME" DESIGN_CONFIG=./designs/asap7/gcd/config.mk \
         FLOW_HOME="$FLOW_HOME" NUM_CORES=2 "$@"
 }
 results() { echo "$out/$1/results/asap7/gcd/base"; }
