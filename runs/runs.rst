@@ -599,6 +599,19 @@ router's count, and area is the core in um2.
        in the tenth
      - 267,795
      - ``top_route.rst``
+   * - twentieth day, the flow's small example design (gcd on asap7)
+       routed on whole guides and on guide pieces of 2 gcells
+       (``make guide-pieces-route-test``)
+     - example design
+     - detailed route, twice from one global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 63, 9, 8 and 0 in both (the fourth a guides tiles iteration);
+       routed wires and vias byte-identical
+     - not read
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

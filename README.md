@@ -40,55 +40,40 @@ The layout is not signed off.
 - The partition's timing views give every input pin the kit's 320 ps as
   its slew limit, so that the top's repair buffers the nets into the
   partitions (`runs/top_route.rst`).
-- The flow's own top on the present RTL and partition views (commit
-  7665ae8) reached global route on the sixteenth day: setup -108.4 ps on
-  556 endpoints after the stage's repair, all of the worst at the enables
-  of the slot clock gate copies, hold -33.95 ps at
-  `u_collector.u_port0.taken`, overflow 192 on M2 to M7. Its detailed route
-  left 49,394 violations after its first iteration (31 minutes on 14
-  threads) and was stopped in its second, since it could not finish within
-  the session (`runs/excerpts/dsu_top_route_day16.txt`). No detailed route
-  of the top on the present RTL has finished.
-- Cause of the slot gate class: synthesis merges the distributor's reset
-  term of those enables with the commit request's terms, and the placer put
-  that logic with the control unit at the west edge, so the reset ran 480 um
-  west and 240 um back. The flow now moves each enable cone to its gates
-  after the unit boxes, with a copy of each cell that also feeds other logic
-  (`flow/scripts/top_enable_cone.tcl`, commit 2afd453). With it the tree
-  stage's repair ends at -57.5 ps on 25 endpoints (`smp0_data` into
-  `u_distributor.fresh0_key[0]`) against -93.1 ps on 657, and hold at
-  -54.2 ps against -43.2 ps, both on `u_collector.u_portN.taken`. The
-  flow's own top with it started again from global placement on the
-  sixteenth day: placement -12.0 ps, TNS -34.3 ps (ideal clock), tree stage
-  as above; global route -39.5 ps on 72 endpoints after its repair, hold
-  -42.7 ps at `u_collector.u_port0.taken`, overflow 190
-  (`runs/excerpts/dsu_top_grt_day16.txt`). What fails at global route now
-  is mostly the sample and result ports' paths from the pin to the first
-  register or gate under their budgets (`runs/top_route.rst`). Its
-  detailed route started at 22:18 UTC and left 50,107 violations after its
-  first iteration (28 minutes on 14 threads) and 10,929 after its second
-  (40 minutes); the landing stopped it.
-- The nineteenth day's machine was new and its build folder empty. The
-  partition was rebuilt (2 h 50 min to its views) and signed off again
-  (SIGNOFF PASS, 29 checks), and the top after it through global route,
-  with the sixteenth day's stage keys and figures (`runs/top_route.rst`,
-  nineteenth day). A make from an empty build folder used to name the
-  top's stamps before the partition's views existed, so that the next make
-  would have run the top again; the top's goals now make the views first.
-  The top's detailed route did not run. A trial top on views from the
-  partition's tree stage routed on 6 threads beside it: its router fell
-  from 50,297 violations to 97 in nine iterations (2 h 42 min) and then
-  stopped with a C++ length error in its first "guides tiles" iteration,
-  which merges guide boxes without a bound on their size, so it wrote no
-  routed database (`runs/excerpts/dsu_top_trial_route_day19.txt`). The
-  flow's own route of the top will reach the same kind of iteration, and
-  nothing in the flow prevents the stop yet. The own scripts ran on the
-  placed netlists of the present RTL: the scan chains shift and BIST
-  through the TAP passes (`runs/own_checks.rst`). The routed chain map
-  (`doc/chain_map.csv`) is still that of RTL 7afbc1e, so the routed
-  partition's scan shift fails on its lengths until the top is routed and
-  the map written again. The next `make top-final` starts from the last
-  stage that the build folder holds.
+- On the present RTL the flow's own top reaches global route: placement
+  -12.0 ps (TNS -34.3 ps, ideal clock), tree stage -57.5 ps on 25
+  endpoints and hold -54.2 ps after its repair, global route -39.5 ps on 72
+  endpoints and hold -42.7 ps at `u_collector.u_port0.taken` after its
+  repair, overflow 190 (sixteenth and nineteenth days, the same figures;
+  `runs/top_route.rst`). What fails at global route is mostly the sample
+  and result ports' paths from the pin to the first register or gate under
+  their budgets.
+- No detailed route of the top on the present RTL has finished, so
+  `make signoff` does not pass: without the top's routed database its
+  routed repair, final stage, sign-off runs, own checks on the routed
+  netlists and hand-off views all fail. On whole guides the top's router
+  stopped in its first "guides tiles" iteration with a C++ length error
+  (`vector<bool>::_M_fill_insert`), after nine iterations had taken it from
+  50,297 violations to 97 (nineteenth-day trial,
+  `runs/excerpts/dsu_top_trial_route_day19.txt`): that iteration routes
+  each violation over the whole guides of its nets, merged with the ones
+  they touch, with no bound on the size. The top's detailed route and
+  routed repair now run on guides cut into pieces of at most 16 gcells,
+  which are put back after each call (`flow/scripts/guide_pieces.tcl`).
+  On the flow's small example design, routes on pieces equal those on
+  whole guides, a guides tiles iteration included, and a bad case fails
+  (`make guide-pieces-route-test`, `make guide-pieces-route-bad-case`).
+  The top has not been routed on pieces yet, so it is not shown that the
+  stop is gone; where violations cluster, the router still merges the
+  pieces near them into one worker.
+- The routed chain map (`doc/chain_map.csv`) is still that of RTL 7afbc1e,
+  so the routed partition's scan shift fails on its lengths until the top
+  is routed and the map written again. On the placed netlists of the
+  present RTL the scan chains shift and BIST through the TAP passes
+  (`runs/own_checks.rst`).
+- The next `make top-final` starts from the last stage that the build
+  folder holds; from an empty one it takes the partition about 3 to 6
+  hours to its views, by the machine (`runs/partition_route.rst`).
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
@@ -145,7 +130,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, and the TAP table check; 796 s in a clean clone by `.ci/run` beside a trial top's detailed route on 6 threads (nineteenth day, 35c06a1), 1,006 s on the eighteenth day's slower machine beside the partition's synthesis and placement on 8 threads (2c2dfdd), 874 s on the twelfth day's machine beside the partition's routed repair (a6b004d) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, the TAP table check, and the guide pieces' tests with their bad case; 2,003 s in a clean clone by `.ci/run` on the twentieth day's slower machine beside the partition's detailed route on 8 threads and a trial top's placement on 6 (8009a4b), 796 s on the nineteenth day's machine beside a trial top's detailed route on 6 threads (35c06a1) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
@@ -155,6 +140,7 @@ which is the project's sign-off.
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/` with a manifest; the last step of `make signoff` |
 | `make chain-map`, `make chain-map-bad-case` | the chain map (`doc/chain_map.csv`, `doc/chain_map.rst`) from the routed databases, which the scan shift simulation reads; the bad case must fail |
 | `make tap-check`, `make tap-check-bad-case` | the TAP instruction table of the interface document against the TAP's RTL and the benches; the bad case must fail |
+| `make guide-pieces-test`, `make guide-pieces-route-test`, `make guide-pieces-route-bad-case` | the guide pieces of the top's detailed routes (`flow/scripts/guide_pieces.tcl`): their arithmetic against bad piece lists, and the flow's small example design routed on whole guides and on pieces, which must come out the same; with pieces one gcell too wide it must not |
 
 `build/` may be a link to a cache folder. A flow stage is redone when the
 content of its inputs changes, not their dates.
