@@ -1,6 +1,19 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Twentieth day: rebuild on a slower machine
+------------------------------------------
+
+The machine was new again and ``build/`` empty. ``make partition-abstract``
+(commit e854ab5, 8 threads, from 20:23 UTC) rebuilt the partition beside a
+trial top, its CI rehearsals and the guide pieces' tests. Stage times:
+synthesis 174 s, floorplan 172 s, global placement 535 s, placement 539 s,
+tree 395 s, global route 1,162 s, detailed route 15,308 s (4 h 14 min 42 s
+in the router, 20.7 GB peak). The detailed route left 20,321, 3,420, 2,657,
+116, 10 and 0 violations, the nineteenth day's counts. The landing stopped
+the routed repair, so the final stage, the views and sign-off did not run
+this day.
+
 Nineteenth day: rebuild on a faster machine
 -------------------------------------------
 

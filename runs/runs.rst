@@ -612,6 +612,30 @@ router's count, and area is the core in um2.
        routed wires and vias byte-identical
      - not read
      - ``top_route.rst``
+   * - twentieth day, trial top on the partition's tree-stage views
+       (6 threads), detailed route on guide pieces of 16 gcells
+     - top
+     - placed; tree; global route; detailed route stopped by the landing
+       in its second iteration
+     - not read
+     - not read
+     - not read
+     - 250 at global route
+     - 50,297 after the first iteration (2 h 2 min), as on whole guides
+       on the nineteenth day
+     - 267,795
+     - ``top_route.rst``
+   * - twentieth day, partition rebuilt from an empty build folder on a
+       slower machine (``make partition-abstract``)
+     - partition
+     - detailed route; routed repair stopped by the landing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after the sixth iteration (4 h 15 min)
+     - 21,516
+     - ``partition_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

@@ -63,9 +63,13 @@ The layout is not signed off.
   On the flow's small example design, routes on pieces equal those on
   whole guides, a guides tiles iteration included, and a bad case fails
   (`make guide-pieces-route-test`, `make guide-pieces-route-bad-case`).
-  The top has not been routed on pieces yet, so it is not shown that the
-  stop is gone; where violations cluster, the router still merges the
-  pieces near them into one worker.
+  A trial top on the partition's tree-stage views routed on pieces on the
+  twentieth day: its first iteration left 50,297 violations, the count on
+  whole guides from the same global-route figures on the nineteenth day
+  (`runs/excerpts/dsu_top_trial_route_day20.txt`); the landing stopped it
+  in its second. No top route has reached a guides tiles iteration on
+  pieces, so it is not shown that the stop is gone; where violations
+  cluster, the router still merges the pieces near them into one worker.
 - The routed chain map (`doc/chain_map.csv`) is still that of RTL 7afbc1e,
   so the routed partition's scan shift fails on its lengths until the top
   is routed and the map written again. On the placed netlists of the
