@@ -59,7 +59,7 @@ early-top: top-synth
 .PHONY: test test-parts
 test:
 	$(MAKE) --no-print-directory -j4 test-parts
-test-parts: function-signoff xcheck ci-partition-place early-partition early-top check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case guide-pieces-test guide-pieces-route-test guide-pieces-route-bad-case
+test-parts: function-signoff xcheck ci-partition-place early-partition early-top check-floorplan-partition check-floorplan-bad-case tap-check tap-check-bad-case guide-pieces-test guide-pieces-route-test guide-pieces-route-bad-case route-resume-test route-resume-bad-case
 
 # FULL SIGN-OFF
 # Both levels to GDS, the partition's run first (the top's levels check reads

@@ -123,8 +123,15 @@ top_route_cores := 14
 # (flow/scripts/guide_pieces.tcl): on the whole guides, the nineteenth day's
 # trial stopped in its first guides tiles iteration (top route record).
 top_guide_pieces := GUIDE_PIECE_GCELLS=16
-top_route_hook := PRE_DETAIL_ROUTE_TCL=$(abspath flow/scripts/guide_pieces.tcl) $(top_guide_pieces)
-top_route_key := $(call key,flow/scripts/guide_pieces.tcl,$(top_grt_key) $(top_route_cores) $(top_guide_pieces))
+# Its router writes the database after each iteration, and a later run of
+# the stage resumes from the last of those snapshots that reads whole
+# (flow/scripts/route_resume.sh): the route takes hours, and a stop of the
+# machine ends every run. A resumed route is not the same as one that ran
+# through; the route record says which routes were resumed.
+top_route_hook := PRE_DETAIL_ROUTE_TCL=$(abspath flow/scripts/top_detail_route.tcl) $(top_guide_pieces)
+top_route_key := $(call key,flow/scripts/top_detail_route.tcl flow/scripts/guide_pieces.tcl flow/scripts/route_resume.sh,$(top_grt_key) $(top_route_cores) $(top_guide_pieces))
+top_route_run := flow/scripts/route_resume.sh $(abspath $(top_build))/route_snapshots/$(top_route_key) $(abspath $(top_build))/results $(abspath $(top_build))/logs --
+partition_route_run :=
 # The top's routed-database repair is the partition's, on the detailed
 # route's thread count: setup, hold and slew misses that routing leaves. Its
 # setup repair stops after 300 passes: the tree stage's repair took 1,700
@@ -200,7 +207,8 @@ $$($(1)_build)/stamps/grt.$$($(1)_grt_key): | $$($(1)_build)/stamps/cts.$$($(1)_
 
 $$($(1)_build)/stamps/route.$$($(1)_route_key): | $$($(1)_build)/stamps/grt.$$($(1)_grt_key)
 	$$(call stage,$$($(1)_name),route)
-	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $$($(1)_route_hook)
+	$$($(1)_route_run) $$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_2_route $$($(1)_route_hook)
+	$$(call orfs,$$($(1)_name),$(2),$(3),$$(LATE_DONT_USE_CELLS),$$($(1)_route_cores)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call finish,$$($(1)_name),route)
 
 $$($(1)_build)/stamps/final.$$($(1)_final_key): | $$($(1)_build)/stamps/$$($(1)_before_final).$$($(1)_before_final_key)
@@ -336,7 +344,7 @@ ci-partition-place: $(partition_build)/stamps/global_place.$(partition_global_pl
 
 # The piece arithmetic of flow/scripts/guide_pieces.tcl on good spans and on
 # bad pieces, which its check must refuse.
-.PHONY: guide-pieces-test guide-pieces-route-test guide-pieces-route-bad-case
+.PHONY: guide-pieces-test guide-pieces-route-test guide-pieces-route-bad-case route-resume-test route-resume-bad-case
 guide-pieces-test:
 	openroad -no_init -no_splash -exit flow/scripts/guide_pieces_test.tcl
 
@@ -349,6 +357,18 @@ guide-pieces-route-bad-case:
 	mkdir -p build
 	GUIDE_PIECES_HOOK=tests/cases/guide_pieces_widened.tcl flow/scripts/guide_pieces_route_test.sh build/guide_pieces_bad > build/guide_pieces_bad.log 2>&1; \
 	cat build/guide_pieces_bad.log; grep -q "FAIL: the routes differ" build/guide_pieces_bad.log
+
+# The flow's small example design: a detailed route stopped after its second
+# snapshot must resume from a snapshot that reads whole, end clean and leave
+# the global route's guides; with one net's saved guides taken out, the
+# guides must differ.
+route-resume-test:
+	flow/scripts/route_resume_test.sh build/route_resume
+
+route-resume-bad-case:
+	mkdir -p build
+	ROUTE_RESUME_DROP_NET=1 flow/scripts/route_resume_test.sh build/route_resume_bad > build/route_resume_bad.log 2>&1; \
+	cat build/route_resume_bad.log; grep -q "FAIL: the routed database's guides are not the global route's" build/route_resume_bad.log
 
 # FLOORPLAN AND SCAN TARGETS
 # $(call check_floorplan,LEVEL,CONFIG,RTL,LOG)

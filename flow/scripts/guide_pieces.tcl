@@ -19,7 +19,13 @@
 # and the script checks that they are, so that the global router of the
 # routed repair reads the guides it wrote.
 #
-# Sourced as the top's PRE_DETAIL_ROUTE_TCL and by the top's routed repair.
+# With GUIDE_PIECES_SAVE set, the whole guides of the cut nets are also
+# written to that file; with GUIDE_PIECES_RESUME set, the database is taken to
+# be a snapshot whose guides are already in pieces, and the whole guides are
+# read from that file (flow/scripts/route_resume.sh).
+#
+# Sourced by the top's PRE_DETAIL_ROUTE_TCL (flow/scripts/top_detail_route.tcl)
+# and by the top's routed repair.
 # The piece arithmetic needs no database, so flow/scripts/guide_pieces_test.tcl
 # runs it in tclsh.
 
@@ -171,6 +177,52 @@ proc guide_pieces::split {max} {
         incr nets
     }
     puts "guide_pieces: $long guides over $max gcells in $nets nets cut into pieces; those nets now have $made guides"
+    if {[info exists ::env(GUIDE_PIECES_SAVE)] && $::env(GUIDE_PIECES_SAVE) ne ""} {
+        save $::env(GUIDE_PIECES_SAVE)
+    }
+}
+
+# Writes the guides that split took apart to a file, one net a line, for a
+# detailed route that resumes from a snapshot (flow/scripts/route_resume.sh).
+# The file is written under another name and renamed, so that it is whole
+# whenever it exists.
+proc guide_pieces::save {file} {
+    variable saved
+    set ch [open $file.part w]
+    dict for {name records} $saved {
+        puts $ch [list $name $records]
+    }
+    close $ch
+    file rename -force $file.part $file
+    puts "guide_pieces: the guides of [dict size $saved] nets written to $file"
+}
+
+# In place of split, for a database whose guides are already in pieces (a
+# snapshot of a detailed route that was stopped): reads what split wrote, so
+# that restore puts the nets' whole guides back. Fails on a net that is not
+# in the database or a line that is not a net's guides.
+proc guide_pieces::resume {file} {
+    variable saved
+    set block [ord::get_db_block]
+    set saved {}
+    set ch [open $file]
+    while {[gets $ch line] >= 0} {
+        if {[catch {llength $line} n] || $n != 2} {
+            close $ch
+            error "guide_pieces: not a net's guides in $file: [string range $line 0 80]"
+        }
+        lassign $line name records
+        if {[$block findNet $name] eq "NULL"} {
+            close $ch
+            error "guide_pieces: net $name of $file is not in the database"
+        }
+        dict set saved $name $records
+    }
+    close $ch
+    if {![dict size $saved]} {
+        error "guide_pieces: no nets' guides in $file"
+    }
+    puts "guide_pieces: resumed on pieces; the guides of [dict size $saved] nets read from $file"
 }
 
 # Puts back the guides that split took apart, and fails unless each net's
@@ -205,7 +257,14 @@ if {[info commands ::guide_pieces_detailed_route] eq ""} {
         if {![info exists ::env(GUIDE_PIECE_GCELLS)] || $::env(GUIDE_PIECE_GCELLS) eq ""} {
             error "guide_pieces: GUIDE_PIECE_GCELLS is not set"
         }
-        guide_pieces::split $::env(GUIDE_PIECE_GCELLS)
+        # A resume reads the whole guides once: after that call the database
+        # holds them again, and a later call cuts them anew.
+        if {[info exists ::env(GUIDE_PIECES_RESUME)] && $::env(GUIDE_PIECES_RESUME) ne ""} {
+            guide_pieces::resume $::env(GUIDE_PIECES_RESUME)
+            unset ::env(GUIDE_PIECES_RESUME)
+        } else {
+            guide_pieces::split $::env(GUIDE_PIECE_GCELLS)
+        }
         set status [catch {::guide_pieces_detailed_route {*}$args} result options]
         guide_pieces::restore
         return -options $options $result
