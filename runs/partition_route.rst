@@ -1,6 +1,36 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Twenty-first day: routed repair, final stage and views
+------------------------------------------------------
+
+``build/`` held the twentieth day's partition through detailed route, so
+``make top-final`` (commit f13d9e0, 8 threads, from 03:22 UTC) started at
+the routed repair. It ran beside a trial top's detailed route on 6 threads
+until 04:06 and a CI rehearsal from 04:02 to 04:37, on the twentieth day's
+slower kind of machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - routed repair
+     - 9,346 s (2 h 22 min 33 s in its router, 22.1 GB peak)
+     - 11 new or resized cells, 24 nets routed again; 2,227, 1,797, 1,790,
+       26 and 0 violations after its five passes; after extraction setup
+       +4.6 ps at SS and hold +4.3 ps at FF (the nineteenth day's figures)
+   * - final stage
+     - 538 s
+     - setup +4.6 ps at SS, hold +6.8 ps at FF in func; 47,076 cells,
+       57.3%, SLVT 10.5% (``final_report.txt``), the nineteenth day's
+       figures
+   * - views
+     - 556 s
+     - the top's floorplan stage key, which hashes the views, is
+       ``20c1e931fb86ec9a``
+
 Twentieth day: rebuild on a slower machine
 ------------------------------------------
 

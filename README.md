@@ -22,7 +22,8 @@ The layout is not signed off.
 - `dsu_partition` passes its sign-off on the present RTL (SIGNOFF PASS, 29
   checks), rebuilt from an empty build folder on a new machine on the
   fifteenth, eighteenth and nineteenth days, with every figure of the
-  thirteenth day's build repeated:
+  thirteenth day's build repeated (the twenty-first day's rebuild, through
+  routed repair, final stage and views, repeated them again):
   setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
   (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`,
   `runs/excerpts/dsu_partition_signoff_day18.txt`,
@@ -70,14 +71,27 @@ The layout is not signed off.
   in its second. No top route has reached a guides tiles iteration on
   pieces, so it is not shown that the stop is gone; where violations
   cluster, the router still merges the pieces near them into one worker.
+  The twenty-first day's restart of that trial was stopped by the session's
+  memory guard in its first iteration.
+- The top's detailed route writes a snapshot of the database after each of
+  its iterations and, when stopped, resumes from the last one that reads
+  whole, with the global route's guides put back at the end
+  (`flow/scripts/route_resume.sh`, `flow/scripts/top_detail_route.tcl`).
+  On the flow's small example design a route killed after its second
+  snapshot resumed, ended with no violations and kept the global route's
+  guides (`make route-resume-test`, `make route-resume-bad-case`). A
+  resumed route is not the same as one that ran through
+  (`runs/top_route.rst`, twenty-first day).
 - The routed chain map (`doc/chain_map.csv`) is still that of RTL 7afbc1e,
   so the routed partition's scan shift fails on its lengths until the top
   is routed and the map written again. On the placed netlists of the
   present RTL the scan chains shift and BIST through the TAP passes
   (`runs/own_checks.rst`).
 - The next `make top-final` starts from the last stage that the build
-  folder holds; from an empty one it takes the partition about 3 to 6
-  hours to its views, by the machine (`runs/partition_route.rst`).
+  folder holds; from an empty one it takes the partition about 3 to 8
+  hours to its views, by the machine: 8 h on the twentieth and
+  twenty-first days' slower machine, whose routed repair alone took 2 h 36
+  min (`runs/partition_route.rst`).
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
@@ -134,7 +148,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, the TAP table check, and the guide pieces' tests with their bad case; 2,003 s in a clean clone by `.ci/run` on the twentieth day's slower machine beside the partition's detailed route on 8 threads and a trial top's placement on 6 (8009a4b), 796 s on the nineteenth day's machine beside a trial top's detailed route on 6 threads (35c06a1) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, the TAP table check, and the tests of the guide pieces and of the resumable route with their bad cases; 2,104 s in a clean clone by `.ci/run` at nice 10 beside the partition's routed repair on 8 threads (d221620), 2,003 s in a clean clone by `.ci/run` on the twentieth day's slower machine beside the partition's detailed route on 8 threads and a trial top's placement on 6 (8009a4b), 796 s on the nineteenth day's machine beside a trial top's detailed route on 6 threads (35c06a1) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
@@ -145,6 +159,7 @@ which is the project's sign-off.
 | `make chain-map`, `make chain-map-bad-case` | the chain map (`doc/chain_map.csv`, `doc/chain_map.rst`) from the routed databases, which the scan shift simulation reads; the bad case must fail |
 | `make tap-check`, `make tap-check-bad-case` | the TAP instruction table of the interface document against the TAP's RTL and the benches; the bad case must fail |
 | `make guide-pieces-test`, `make guide-pieces-route-test`, `make guide-pieces-route-bad-case` | the guide pieces of the top's detailed routes (`flow/scripts/guide_pieces.tcl`): their arithmetic against bad piece lists, and the flow's small example design routed on whole guides and on pieces, which must come out the same; with pieces one gcell too wide it must not |
+| `make route-resume-test`, `make route-resume-bad-case` | the resumable detailed route (`flow/scripts/route_resume.sh`) on the flow's small example design: killed after its second snapshot, it must skip a truncated snapshot, resume, end clean and leave the global route's guides; with one net's saved guides taken out it must fail |
 
 `build/` may be a link to a cache folder. A flow stage is redone when the
 content of its inputs changes, not their dates.
