@@ -33,7 +33,9 @@ The layout is not signed off.
   routing and LVS checks failed.
 - `dsu_top` has been routed to GDS only on the RTL of 7afbc1e, whose sign-off
   run missed setup by 385 ps and hold, slew, clock skew and flat timing as
-  well (`runs/signoff.rst`). The RTL has changed since on the reason of those
+  well (`runs/signoff.rst`). The `dsu_top` rows of `runs/signoff.csv`,
+  which `signoff run --record` wrote, are that run's figures on the layout
+  of 7afbc1e, not figures of the present RTL. The RTL has changed since on the reason of those
   misses: a register stage in the middle of each spine half (`u_stage_west`,
   `u_stage_east`), five-entry input queues and collector buffers, clock gates
   of at most 32 flops, pin registers in the partition and result stages at
