@@ -1,6 +1,24 @@
 Partition clock tree, routing and GDS
 =====================================
 
+Twenty-second day: rebuild on a faster machine
+----------------------------------------------
+
+The machine was new again and ``build/`` empty. ``make partition-abstract``
+(commit 169650e and its README commit, 8 threads, from 00:00 UTC) rebuilt
+the partition to its views in 2 h 58 min, beside a CI rehearsal and a trial
+top. Stage ends: synthesis 00:02:43, floorplan 00:04:19, global placement
+00:08:12, placement 00:13:13, tree 00:16:20, global route 00:22:49,
+detailed route 01:45:55 (1 h 22 min 50 s in the router, 20.1 GB peak),
+routed repair 02:49:25, final stage 02:54:10, views 02:58:04. Every
+recorded figure repeated: the detailed route left 20,321, 3,420, 2,657,
+116, 10 and 0 violations, the routed repair 2,227, 1,797, 1,790, 26 and 0
+and then setup +4.6 ps at SS and hold +4.3 ps at FF, and the final stage
+setup +4.6 ps at SS and hold +6.8 ps at FF in func, 47,076 cells, 57.3%,
+SLVT 10.5% (``final_report.txt``). The top's floorplan stage key, which
+hashes the views, came out ``20c1e931fb86ec9a`` again, so the views are
+those of the nineteenth and twenty-first days.
+
 Twenty-first day: routed repair, final stage and views
 ------------------------------------------------------
 
@@ -30,6 +48,16 @@ slower kind of machine.
      - 556 s
      - the top's floorplan stage key, which hashes the views, is
        ``20c1e931fb86ec9a``
+
+On that build, ``make signoff-partition SIGNOFF_CORES=4`` (06:17 to 07:34
+UTC) gave SIGNOFF PASS for ``dsu_partition`` with 29 checks passed; its
+mutation check passed with two surviving mutants listed in its report (one
+in ``dsu_part_engine.v`` at line 164, one in ``dsu_part_forward_queue.v``
+at line 64). ``make signoff-partition-shift`` ended with exit 0 at 07:48
+(the shift variant runs only power and ir, so its verdict is partial by
+design). The run folders and logs of that day did not survive the change
+of machine that followed, so no excerpt of them is committed; these
+figures are from the two runs' summaries as read when they ended.
 
 Twentieth day: rebuild on a slower machine
 ------------------------------------------

@@ -636,6 +636,51 @@ router's count, and area is the core in um2.
      - 0 after the sixth iteration (4 h 15 min)
      - 21,516
      - ``partition_route.rst``
+   * - twenty-first day, ``signoff run`` on the partition of the
+       twentieth day's rebuild after its routed repair, final stage and
+       views (``make signoff-partition``)
+     - partition
+     - final stage and views; SIGNOFF PASS
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - twenty-second day, partition rebuilt from an empty build folder on
+       a faster machine (``make partition-abstract``, 2 h 58 min)
+     - partition
+     - final stage and views
+     - +4.6
+     - 0
+     - +6.8
+     - 0
+     - 0 after the repair's fifth pass
+     - 21,516
+     - ``partition_route.rst``
+   * - twenty-second day, the flow's own top build of 169650e from
+       synthesis on the rebuilt partition's views (``make top-grt``)
+     - top
+     - placed; tree, after repair; global route
+     - -12.0 placed, -39.5 at global route
+     - -34.3 placed; -745.0 (repair's EnTNS)
+     - -40.6 placed (ideal clock), -42.7 (repair's figure)
+     - 190 at global route
+     - not run
+     - 267,795
+     - ``top_route.rst``
+   * - twenty-second day, trial top on the partition's tree-stage views
+       (6 threads), detailed route on guide pieces with snapshots
+     - top
+     - placed; tree; global route; detailed route stopped by the landing in its third iteration
+     - not read
+     - not read
+     - not read
+     - 250 at global route
+     - 50,297 after the first iteration, 12,079 after the second
+     - 267,795
+     - ``top_route.rst``
 
 Function, models and own checks are recorded in ``function.rst``,
 ``own_checks.rst`` and the model-checking note of the documents.

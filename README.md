@@ -23,7 +23,8 @@ The layout is not signed off.
   checks), rebuilt from an empty build folder on a new machine on the
   fifteenth, eighteenth and nineteenth days, with every figure of the
   thirteenth day's build repeated (the twenty-first day's rebuild, through
-  routed repair, final stage and views, repeated them again):
+  routed repair, final stage and views, and the twenty-second day's, from
+  an empty build folder to the views, repeated them again):
   setup +4.6 ps at SS, hold +6.8 ps at FF, drop 0.345%
   (`runs/partition_route.rst`, `runs/excerpts/dsu_partition_signoff_day15.txt`,
   `runs/excerpts/dsu_partition_signoff_day18.txt`,
@@ -47,8 +48,8 @@ The layout is not signed off.
   -12.0 ps (TNS -34.3 ps, ideal clock), tree stage -57.5 ps on 25
   endpoints and hold -54.2 ps after its repair, global route -39.5 ps on 72
   endpoints and hold -42.7 ps at `u_collector.u_port0.taken` after its
-  repair, overflow 190 (sixteenth and nineteenth days, the same figures;
-  `runs/top_route.rst`). What fails at global route is mostly the sample
+  repair, overflow 190 (sixteenth, nineteenth and twenty-second days, the
+  same figures; `runs/top_route.rst`). What fails at global route is mostly the sample
   and result ports' paths from the pin to the first register or gate under
   their budgets.
 - No detailed route of the top on the present RTL has finished, so
@@ -74,7 +75,12 @@ The layout is not signed off.
   pieces, so it is not shown that the stop is gone; where violations
   cluster, the router still merges the pieces near them into one worker.
   The twenty-first day's restart of that trial was stopped by the session's
-  memory guard in its first iteration.
+  memory guard in its first iteration. The twenty-second day's trial, on
+  the same flow with snapshots, wrote a snapshot of the top after each iteration and went
+  through its first iterations with the nineteenth day's counts (50,297,
+  12,079); the landing stopped it before its first guides
+  tiles iteration, so that iteration is still not shown on pieces
+  (`runs/top_route.rst`, twenty-second day).
 - The top's detailed route writes a snapshot of the database after each of
   its iterations and, when stopped, resumes from the last one that reads
   whole, with the global route's guides put back at the end
@@ -93,7 +99,9 @@ The layout is not signed off.
   folder holds; from an empty one it takes the partition about 3 to 8
   hours to its views, by the machine: 8 h on the twentieth and
   twenty-first days' slower machine, whose routed repair alone took 2 h 36
-  min (`runs/partition_route.rst`).
+  min, and 2 h 58 min on the twenty-second day's; the top then took 1 h
+  49 min from the views to its global route on that day (`runs/partition_route.rst`,
+  `runs/top_route.rst`).
 - The hold misses that the resizer leaves at the top all start at input
   ports, where the budget counts from the register at the mean clock
   arrival and the 5% OCV of the two clock paths takes about 80 ps with no
