@@ -673,12 +673,12 @@ router's count, and area is the core in um2.
    * - twenty-second day, trial top on the partition's tree-stage views
        (6 threads), detailed route on guide pieces with snapshots
      - top
-     - placed; tree; global route; detailed route stopped by the landing in its third iteration
+     - placed; tree; global route; detailed route stopped by the landing in its fifth iteration
      - not read
      - not read
      - not read
      - 250 at global route
-     - 50,297 after the first iteration, 12,079 after the second
+     - 50,297 after the first iteration, 12,079 after the second, 10,432 after the third, 1,084 after the fourth (20 min 36 s)
      - 267,795
      - ``top_route.rst``
 

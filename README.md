@@ -78,7 +78,7 @@ The layout is not signed off.
   memory guard in its first iteration. The twenty-second day's trial, on
   the same flow with snapshots, wrote a snapshot of the top after each iteration and went
   through its first iterations with the nineteenth day's counts (50,297,
-  12,079); the landing stopped it before its first guides
+  12,079, 10,432, 1,084); the landing stopped it before its first guides
   tiles iteration, so that iteration is still not shown on pieces
   (`runs/top_route.rst`, twenty-second day).
 - The top's detailed route writes a snapshot of the database after each of
@@ -158,7 +158,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, the TAP table check, and the tests of the guide pieces and of the resumable route with their bad cases; 2,104 s in a clean clone by `.ci/run` at nice 10 beside the partition's routed repair on 8 threads (d221620), 2,003 s in a clean clone by `.ci/run` on the twentieth day's slower machine beside the partition's detailed route on 8 threads and a trial top's placement on 6 (8009a4b), 796 s on the nineteenth day's machine beside a trial top's detailed route on 6 threads (35c06a1) |
+| `make test` | CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels side by side, the X check, `dsu_partition` through global placement, `signoff run --early` at both levels, the floorplan and scan check on the partition's global placement, the TAP table check, and the tests of the guide pieces and of the resumable route with their bad cases; 941 s in a clean clone by `.ci/run` at nice 10 on the twenty-second day's machine beside a trial top's detailed route on 6 threads (c344a9a), 2,104 s in a clean clone by `.ci/run` at nice 10 beside the partition's routed repair on 8 threads (d221620), 2,003 s in a clean clone by `.ci/run` on the twentieth day's slower machine beside the partition's detailed route on 8 threads and a trial top's placement on 6 (8009a4b), 796 s on the nineteenth day's machine beside a trial top's detailed route on 6 threads (35c06a1) |
 | `make model` | the Murphi models of the L2 link and the partition pipeline |
 | `make partition-place`, `make top-place` | synthesis, floorplan and placement of each level under `build/flow/` |
 | `make partition-abstract`, `make top-final` | each level through clock tree, global route, detailed route, final report and GDS (`make top-grt` stops after global route); the partition's views from its routed database |
